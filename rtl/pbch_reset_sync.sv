@@ -1,0 +1,27 @@
+// Reset synchronizer
+
+module pbch_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic stage_1;
+  logic stage_2;
+
+  // Assert at once, release on the second edge
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage_1 <= 1'b0;
+      stage_2 <= 1'b0;
+    end else begin
+      stage_1 <= 1'b1;
+      stage_2 <= stage_1;
+    end
+  end
+
+  // Take the reset from its pin in test mode
+  assign rst_out_n = test_mode ? rst_in_n : stage_2;
+
+endmodule
