@@ -66,7 +66,8 @@ Register port
 The port is a four-phase handshake in ``reg_clk``. You raise ``reg_req``
 with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and hold them until
 ``reg_ack`` rises. ``reg_rdata`` is valid from the rise of ``reg_ack`` until
-``reg_req`` falls. You then drop ``reg_req``, and the block drops ``reg_ack``.
+``reg_req`` falls. After a write it holds the addressed register's read
+value (0 for STATUS and COMMAND). You then drop ``reg_req``, and the block drops ``reg_ack``.
 A new request may start once ``reg_ack`` is low. Every access completes,
 including one to an unmapped address, which reads 0 and ignores writes.
 Registers are 32 bits at addresses that are multiples of 4. The low two
@@ -152,6 +153,10 @@ DECODE while decoder_busy                         dropped, decode_rejected set
 START and DECODE in one write                     neither runs, command_error set
 START while a start is pending                    the write waits (no acknowledge) until the
                                                   pending start is taken
+CTX_PERIOD write while one is pending             the write waits in the same way
+START and DECODE in one write while a start is    command_error at once, no wait
+pending
+DECODE with a mask of 0                           nothing happens and no bit is set, busy or not
 CTX_PERIOD write during an SSB of that context    applies to the next SSB; the SSB in progress
                                                   already took its index and stepped
 decoder load and combiner on one bank             the load runs only between SSBs, with
@@ -160,9 +165,11 @@ full result queue                                 the decoder waits at the end o
                                                   hypothesis; nothing is lost
 register access during a core reset               held without acknowledge; served after the
                                                   core reset ends
-core reset during a register handshake            the handshake completes; a write that had
-                                                  reached the register file before the reset is
-                                                  lost with the register file's reset
+core reset during a register handshake            the handshake completes. An access already
+                                                  performed keeps its outcome (a write to the
+                                                  register file is then cleared by the reset).
+                                                  An access not yet performed waits and is
+                                                  served after the reset
 register-port reset during a handshake            a request not yet in the core is dropped; one
                                                   in the core completes there without an
                                                   acknowledge at the port

@@ -114,10 +114,19 @@ without touching the banks and a status bit is set:
   out_of_range),
 * the context is invalid (no status bit).
 
+The invalid check comes first, so an SSB for an invalid context sets no
+other status bit. Mismatch and out_of_range are checked independently, and
+one SSB can set both. A dropped SSB never shows as in progress, and its beats
+are taken and discarded without setting stray_beat.
+
 An accepted SSB that is cut short by a new ``llr_first`` before its 108th
 beat keeps the beats it had already accumulated, sets status bit cut_short
-and leaves the context invalid until the next start. Decodes of an invalid
-context still run.
+and leaves the context invalid until the next start. The new ``llr_first``
+first ends the SSB in progress and then has its own header checked, so an
+SSB that cuts short one of its own context is dropped. Decodes of an invalid
+context still run. The period index wraps from 15 to 0. A start keeps the
+captured cell ID and SSB index in CTX_STATE until the next first SSB
+overwrites them.
 
 Input unit
 ----------
@@ -177,8 +186,10 @@ are a few cycles apart, and the same word is written again at the earliest 64
 beats later, so no bypass is needed.
 
 An accumulate clips when the true sum lies outside -127 to +127. The combiner
-registers, per beat, whether any lane of any hypothesis clipped, and pulses
-the beat's context on its clip output.
+registers, per beat, whether any lane of any written hypothesis clipped, and
+pulses the beat's context on its clip output. The status bit clipped is
+cleared at the start of every accepted SSB of the context. Flip bits of
+hypotheses that do not take the period are 0.
 
 A start command clears the context's 64 words in all eight of its banks. The
 combiner runs it only between SSBs and holds ``llr_ready`` low for the 64
@@ -302,16 +313,36 @@ The schedule walks all 1,023 nodes; rate-0 subtrees are not shortened. The
 model (``model/cycles.py``) counts the cycles of one hypothesis with the RTL's
 latencies, and the testbench measures the real figure.
 
+Only path 0 is active until the first information bit (leaf 247), so the
+steps into SRAM cost far less than L paths throughout would. The model's
+count at L = 8, with the latencies named at the top of ``model/cycles.py``:
+
 ============================================  ===============
 item                                          cycles at L = 8
 ============================================  ===============
 load (64 words)                               66
-steps into SRAM (4 outputs a cycle a path)    about 3,900
-steps among flip-flops (8 outputs a cycle)    about 2,600
-leaves and selections                         about 700
-pipeline and control overhead                 about 1,000
-total, limit 12,000                           about 8,200
+steps into SRAM (4 outputs a cycle a path)    2,304
+steps among flip-flops (one unit a path)      2,560
+step overhead                                 1,112
+frozen and known leaves                       459
+selections                                    159
+final choice                                  10
+total, limit 12,000                           6,670
 ============================================  ===============
+
+Firmware notes
+~~~~~~~~~~~~~~
+
+A context with no SSB since its start holds all-zero LLRs. Because CRC24C has
+no initial value, the all-zero message passes, and exactly one hypothesis of
+such a context (the one whose known bits are all 0 after scrambling) decodes
+with ``crc_ok`` set and metric 0. Firmware must decode only captured
+contexts (CTX_STATE bit 16). A decode of a context that has never captured
+a cell returns results whose payload has no meaning.
+
+Bank contents survive a core reset but the context state does not, so
+firmware must start every context after a core reset before streaming SSBs
+into it.
 
 Results
 -------

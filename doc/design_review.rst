@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported faults they could show. Each row gives the failing
+case, its severity, the fix now in the specification and the test or run that
+covers it. A row whose cover is still open says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Contexts 0 (cell 17) and 1 (cell 300) stream in turn. Decoding context
+       0 with the last header's cell ID froze SFN bits to wrong values or
+       descrambled the payload with the wrong sequence.
+     - serious
+     - Cell ID and SSB index are context state captured from the first SSB.
+       Mask generator, known bits and result descrambling read them from
+       there. A later SSB that differs is dropped with a status bit.
+     - testbench run ``test=contexts``
+   * - R2
+     - A 40 ms cell: period 1 is SFN[3:1] = 2, but a fixed 20 ms step
+       predicted 1, so combining made every hypothesis worse.
+     - moderate
+     - Per-context period of 2, 4 or 8 frames. Hypothesis h takes period k
+       while h + k f <= 7.
+     - testbench run ``test=periods``
+   * - R3
+     - An Lmax = 8 neighbour in the second half-frame. The half-frame bit
+       frozen to 0 excluded the true codeword under every hypothesis.
+     - moderate
+     - Known flags for SFN[0] and the half-frame bit. Unknown ones are
+       decoded as information bits.
+     - testbench run ``test=flags``
+   * - R4
+     - Core reset during a register read. The acknowledge rose again from a
+       repeated access and the next read returned stale data.
+     - serious
+     - The clk side of the handshake is reset only by the register-port
+       reset. Requests are held unacknowledged during a core reset.
+     - testbench run ``test=core_reset``
+   * - R5
+     - Trunk gates closed by reset-cleared enables, so gated registers never
+       saw their reset. A bank read clock stopped during a decoder load. An
+       inferred gate without test enable stopped shifting. ``llr_ready``
+       high at the reset edge accepted a beat.
+     - serious
+     - Gate enables ORed with the synchronized reset. ``scan_en`` on every
+       gate's test enable. The decoder load keeps the combiner trunk on.
+       ``llr_ready`` and ``res_valid`` gated with the reset.
+     - four-state reset simulation, gate-level simulation from random starts
+       (sign-off gatesim), scan shift simulation through every chain (open
+       until the chains are stitched)
+   * - R6
+     - A missed SSB made the next one combine with wrong masks. A ninth SSB
+       wrapped to period 0 and overwrote. A first SSB cut at beat 40 left
+       stale LLRs.
+     - serious
+     - Period index register, stepped per SSB and writable. SSBs outside every
+       hypothesis dropped with status. START clears the context's words. A
+       cut-short SSB is flagged and leaves the context invalid.
+     - testbench run ``test=missed``
+   * - R7
+     - A register write had already started a decode when ``reg_rst_n`` fell,
+       so "abandoned without writing" could not hold.
+     - moderate
+     - An access that reached the core completes there. One still at the port
+       is dropped.
+     - testbench run ``test=reg_reset``
+   * - R8
+     - With nothing kept in A0, the sticky flag needed 35 gates and 4 flops,
+       and spare flops on gated trunks lost a clear written while the
+       combiner was idle.
+     - serious
+     - Kept per-context clip set pulses and clear strobes, four reserved
+       status bits, spare flops near the register block on free-running
+       leaves, set wins over clear.
+     - A1 record, open until the respin
+   * - R9
+     - Two eight-input sorts and a cut missed the two cycles at SS by 921 ps
+       in RVT.
+     - serious
+     - Pairwise rank in the first cycle, registered keep flags, slot
+       assignment and fan-out in the second. Metric width 16 bits.
+     - placed timing at the slow corner of the selection paths (runs/)
+   * - R10
+     - At 175 x 135 um the plan's flops and macros gave 67% utilization, not
+       52%.
+     - moderate
+     - Core derived from the first synthesis.
+     - floorplan check at first placement (utilization)
+   * - R11
+     - 12 um pair channels left rows under the 14 um minimum.
+     - minor
+     - Channels of at least 14 um plus halos.
+     - floorplan check (rows beside macros) and sign-off placement taps
+   * - R12
+     - A 20 um spare grid gave 0.6% of cell area.
+     - minor
+     - Pitch derived from 2% of cell area, about 11 um.
+     - spare-cell check (area share and largest spacing), open
