@@ -203,7 +203,7 @@ Decoder
 -------
 
 The decoder (``u_decoder``) runs a list SC decoder with ``LIST_SIZE`` paths
-(L, 4 to 8, planned 8) over the 512 channel LLRs of one hypothesis. Its
+(L, 4 to 8, planned 8) and L LLR update units over the 512 channel LLRs of one hypothesis. Its
 arithmetic is exact and the model repeats it bit for bit.
 
 Tree and LLR functions
@@ -296,15 +296,21 @@ LLRs 4w + n/2 to 4w + n/2 + 3 in lanes 4 to 7, so one read gives four (f or g)
 outputs. Two reads, of words w and w + n/16, give the eight outputs of one
 word of the child. Each step reads one macro and writes another: channel to
 256 (b to a), 256 to 128 (a to c), 128 to 64 (c to b), 64 to 32 (b to
-flip-flops). Steps into SRAM run path after path over the active paths only.
-Steps among flip-flops use the eight LLR update units for eight outputs a
-cycle.
+flip-flops). Steps into SRAM run path after path over the active paths only,
+on four of the LLR update units. Steps among flip-flops use one LLR update
+unit a path, L units in all, each at one output a cycle.
 
-A path's LLRs, partial sums and pointers live in its slot. Each path has, for
-every node size, a pointer to the slot whose array it reads. A step writes
-every active path's own slot and points the path at it. A copy at a
-survivor selection copies pointers, metric and decisions only, so the
-arrays are shared until they are next written.
+A path's SRAM LLRs live in its slot, and each path has, for every SRAM node
+size, a pointer to the slot whose array it reads. A step writes every active
+path's own slot and points the path at it. The flip-flop stages of a slot are
+rotating shift registers, so no read multiplexer is needed. A survivor
+selection copies pointers, metric, the flip-flop stages and the 56 decision
+bits of each surviving path.
+
+Partial sums are not stored. The bits that a g step needs are the XOR of the
+path's earlier decisions under fixed masks of the polar transform, so each
+slot forms them from its copied decision bits. This replaces about 4,000
+flip-flops of partial-sum arrays at L = 8 with about 1,400 cells.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -314,21 +320,25 @@ model (``model/cycles.py``) counts the cycles of one hypothesis with the RTL's
 latencies, and the testbench measures the real figure.
 
 Only path 0 is active until the first information bit (leaf 247), so the
-steps into SRAM cost far less than L paths throughout would. The model's
-count at L = 8, with the latencies named at the top of ``model/cycles.py``:
+steps into SRAM cost far less than L paths throughout would. The count of
+``model/cycles.py``, with the RTL's latencies (3 cycles after an SRAM step, 1
+after a flip-flop step, none after a leaf step, 4 for a selection, 7 for the
+final choice), counts from the first load word to the result:
 
-============================================  ===============
-item                                          cycles at L = 8
-============================================  ===============
-load (64 words)                               66
-steps into SRAM (4 outputs a cycle a path)    2,304
-steps among flip-flops (one unit a path)      2,560
-step overhead                                 1,112
-frozen and known leaves                       459
-selections                                    159
-final choice                                  10
-total, limit 12,000                           6,670
-============================================  ===============
+===============================================  ===============
+item                                             cycles at L = 8
+===============================================  ===============
+load (64 words)                                  66
+steps into SRAM (4 outputs a cycle a path)       2,304
+steps among flip-flops and into leaves           2,560
+gaps after steps                                 570
+selections (52 information bits)                 208
+final choice                                     7
+total, limit 12,000                              5,715
+===============================================  ===============
+
+At L = 4 the count is 4,691. The decoder's own DECODE_CYCLES register gives
+the same count, and the testbench measures it from the ports.
 
 Firmware notes
 ~~~~~~~~~~~~~~

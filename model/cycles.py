@@ -4,9 +4,10 @@
 A step reads its parent node and writes one child. A parent of 64 LLRs or
 more sits in SRAM, so the step runs path after path at four outputs a cycle
 a path; this includes the step from the 64-stage into flip-flops. A smaller
-parent sits in flip-flops, and each of the eight LLR update units serves one
-path at one output a cycle, so all active paths step together and a step
-costs one cycle per output of a path.
+parent sits in flip-flops, and each LLR update unit serves one path at one
+output a cycle, so all active paths step together and a step costs one cycle
+per output of a path. A step from a parent of two into a leaf takes one cycle
+with no gap after it.
 Partial-sum updates overlap the steps and cost nothing here. The number of
 active paths doubles at each information leaf up to the list size, whatever
 the data.
@@ -17,13 +18,14 @@ import sys
 
 from tables import CODE_N, INFO_HALF_FRAME, INFO_POSITIONS, INFO_SFN0, INFO_SFN1, INFO_SFN2, INFO_SFN3
 
-# Latencies in cycles
-SRAM_STEP_OVERHEAD = 4
+# Latencies in cycles, as the RTL has them
+SRAM_STEP_OVERHEAD = 3
 FLOP_STEP_OVERHEAD = 1
-FROZEN_LEAF = 1
-SELECTION = 3
+LEAF_STEP_OVERHEAD = 0
+FROZEN_LEAF = 0
+SELECTION = 4
 LOAD = 66
-FINAL_CHOICE = 10
+FINAL_CHOICE = 7
 
 # Throughput
 SRAM_OUTPUTS_PER_PATH = 4
@@ -57,9 +59,12 @@ def count(list_size, known=ALWAYS_KNOWN):
         if parent >= SMALLEST_SRAM_NODE:
             totals["sram steps"] += active * ceil_div(child, SRAM_OUTPUTS_PER_PATH)
             totals["step overhead"] += SRAM_STEP_OVERHEAD
-        else:
+        elif parent > 2:
             totals["flip-flop steps"] += ceil_div(child, FLOP_OUTPUTS_PER_PATH)
             totals["step overhead"] += FLOP_STEP_OVERHEAD
+        else:
+            totals["flip-flop steps"] += 1
+            totals["step overhead"] += LEAF_STEP_OVERHEAD
 
     def node(size, first_leaf):
         nonlocal active
@@ -76,6 +81,10 @@ def count(list_size, known=ALWAYS_KNOWN):
         node(size // 2, first_leaf + size // 2)
 
     node(CODE_N, 0)
+
+    # The final choice takes the place of the last selection's gap
+    if INFO_POSITIONS[-1] not in known_positions:
+        totals["selections"] -= SELECTION
     return totals
 
 
