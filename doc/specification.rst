@@ -300,12 +300,12 @@ flip-flops). Steps into SRAM run path after path over the active paths only,
 on four of the LLR update units. Steps among flip-flops use one LLR update
 unit a path, L units in all, each at one output a cycle.
 
-A path's SRAM LLRs live in its slot, and each path has, for every SRAM node
-size, a pointer to the slot whose array it reads. A step writes every active
-path's own slot and points the path at it. The flip-flop stages of a slot are
-rotating shift registers, so no read multiplexer is needed. A survivor
-selection copies pointers, metric, the flip-flop stages and the 56 decision
-bits of each surviving path.
+A path's LLRs live in its slot, and each path has, for every node size below
+the channel, a pointer to the slot whose array it reads. A step writes every
+active path's own slot and points the path at it. The flip-flop stages of a
+slot are rotating shift registers, so no read multiplexer is needed. A
+survivor selection copies pointers, metric and the 56 decision bits of each
+surviving path, so the LLR arrays are shared until they are next written.
 
 Partial sums are not stored. The bits that a g step needs are the XOR of the
 path's earlier decisions under fixed masks of the polar transform, so each

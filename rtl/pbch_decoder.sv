@@ -93,19 +93,16 @@ module pbch_decoder #(
   // input to mask
   logic        beat_valid;
   logic        beat_first;
-  logic        beat_last;
   logic [1:0]  beat_context;
-  logic [6:0]  beat_index;
   logic [5:0]  beat_word;
   logic [63:0] beat_llr;
-  logic [3:0]  beat_period;
+  logic [2:0]  beat_step;
   logic [7:0]  beat_take;
   logic        stream_hold;
+  logic        stream_held;
 
   // mask to combiner
   logic        masked_valid;
-  logic        masked_first;
-  logic        masked_last;
   logic [1:0]  masked_context;
   logic [5:0]  masked_word;
   logic [63:0] masked_llr;
@@ -194,14 +191,13 @@ module pbch_decoder #(
     .period_value     (period_value),
     .period_accept    (period_accept),
     .stream_hold      (stream_hold),
+    .stream_held      (stream_held),
     .beat_valid       (beat_valid),
     .beat_first       (beat_first),
-    .beat_last        (beat_last),
     .beat_context     (beat_context),
-    .beat_index       (beat_index),
     .beat_word        (beat_word),
     .beat_llr         (beat_llr),
-    .beat_period      (beat_period),
+    .beat_step        (beat_step),
     .beat_take        (beat_take),
     .ctx_cell_id      (ctx_cell_id),
     .ctx_ssb_index    (ctx_ssb_index),
@@ -221,20 +217,15 @@ module pbch_decoder #(
   pbch_mask u_mask (
     .clk            (clk_front),
     .rst_n          (core_rst_n),
-    .cfg_period     (cfg_period),
     .ctx_cell_id    (ctx_cell_id),
     .beat_valid     (beat_valid),
     .beat_first     (beat_first),
-    .beat_last      (beat_last),
     .beat_context   (beat_context),
-    .beat_index     (beat_index),
     .beat_word      (beat_word),
     .beat_llr       (beat_llr),
-    .beat_period    (beat_period),
+    .beat_step      (beat_step),
     .beat_take      (beat_take),
     .masked_valid   (masked_valid),
-    .masked_first   (masked_first),
-    .masked_last    (masked_last),
     .masked_context (masked_context),
     .masked_word    (masked_word),
     .masked_llr     (masked_llr),
@@ -248,14 +239,12 @@ module pbch_decoder #(
     .clk             (clk_combiner),
     .rst_n           (core_rst_n),
     .masked_valid    (masked_valid),
-    .masked_first    (masked_first),
-    .masked_last     (masked_last),
     .masked_context  (masked_context),
     .masked_word     (masked_word),
     .masked_llr      (masked_llr),
     .masked_take     (masked_take),
     .masked_flip     (masked_flip),
-    .beat_valid      (beat_valid),
+    .stream_held     (stream_held),
     .ctx_in_progress (ctx_in_progress),
     .start_request   (start_request),
     .start_context   (start_context),
