@@ -9,6 +9,7 @@ module pbch_reset_sync (
 
   logic stage_1;
   logic stage_2;
+  logic test_mode_n;
 
   // Assert at once, release on the second edge
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -21,7 +22,20 @@ module pbch_reset_sync (
     end
   end
 
-  // Take the reset from its pin in test mode
-  assign rst_out_n = test_mode ? rst_in_n : stage_2;
+  // Take the reset from its pin in test mode. The bypass is built from kit
+  // cells so that synthesis keeps it a plain mux, which case analysis on
+  // test_mode can cut; a merged gate left a path from the pin to the ports.
+  INVx1_ASAP7_75t_R u_select (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (rst_in_n),
+    .A2 (test_mode),
+    .B1 (stage_2),
+    .B2 (test_mode_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule
