@@ -1,0 +1,105 @@
+# PBCH decoder build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := flow
+
+DESIGN := pbch_decoder
+THREADS ?= 4
+BUILD := build/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+NETLIST := $(BUILD)/synth/$(DESIGN).v
+FLOORPLAN := $(BUILD)/floorplan/$(DESIGN).odb
+GLOBAL := $(BUILD)/global/$(DESIGN).odb
+SPARES := $(BUILD)/spares/$(DESIGN).odb
+SCAN := $(BUILD)/scan/$(DESIGN).odb
+PLACE := $(BUILD)/place/$(DESIGN).odb
+LAYOUT_ENV := FLOW_DIR=$(BUILD) NETLIST=$(NETLIST)
+
+include tools/tools.mk
+
+.PHONY: flow synth floorplan global spares scan place ci-flow check-floorplan clean-flow FORCE
+
+flow: place
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN)
+global: $(GLOBAL)
+spares: $(SPARES)
+scan: $(SCAN)
+place: $(PLACE)
+
+# Content stamps
+# A stage reruns when the hash of its inputs changes, not when a file is merely touched:
+# the stamp is rewritten only if the new list of hashes differs.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# Synthesis
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) constraints/func.sdc $(SYNTHESIS_FILES))
+
+$(NETLIST): $(BUILD)/synth/inputs.sha
+	@echo "synthesis: $(words $(RTL_FILES)) files"
+	$(SYNTHESIS) $(@D) $(THREADS) constraints/func.sdc $(RTL_FILES) 2>&1 | tee $(@D)/log.txt
+	@cat $(@D)/summary.txt
+
+# Floorplan, power grid and scan flip-flops
+$(BUILD)/floorplan/inputs.sha: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) flow/config.tcl flow/floorplan.tcl flow/pdn.tcl constraints/func.sdc $(LAYOUT_FILES))
+
+$(FLOORPLAN): $(BUILD)/floorplan/inputs.sha
+	$(LAYOUT_ENV) $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(@D)/log.txt
+
+# Global placement
+$(BUILD)/global/inputs.sha: $(FLOORPLAN) FORCE
+	$(call stamp,$(FLOORPLAN) flow/config.tcl flow/global_place.tcl constraints/func.sdc $(LAYOUT_FILES))
+
+$(GLOBAL): $(BUILD)/global/inputs.sha
+	$(LAYOUT_ENV) $(LAYOUT) flow/global_place.tcl 2>&1 | tee $(@D)/log.txt
+
+# Spare cells
+$(BUILD)/spares/inputs.sha: $(GLOBAL) FORCE
+	$(call stamp,$(GLOBAL) flow/config.tcl flow/spares.tcl $(LAYOUT_FILES))
+
+$(SPARES): $(BUILD)/spares/inputs.sha
+	$(LAYOUT_ENV) $(LAYOUT) flow/spares.tcl 2>&1 | tee $(@D)/log.txt
+
+# Scan chains
+$(BUILD)/scan/inputs.sha: $(SPARES) FORCE
+	$(call stamp,$(SPARES) flow/config.tcl flow/scan_chains.tcl $(LAYOUT_FILES))
+
+$(SCAN): $(BUILD)/scan/inputs.sha
+	$(LAYOUT_ENV) $(LAYOUT) flow/scan_chains.tcl 2>&1 | tee $(@D)/log.txt
+
+# Detailed placement and placed timing
+$(BUILD)/place/inputs.sha: $(SCAN) FORCE
+	$(call stamp,$(SCAN) flow/config.tcl flow/detail_place.tcl constraints/func.sdc $(LAYOUT_FILES))
+
+$(PLACE): $(BUILD)/place/inputs.sha
+	$(LAYOUT_ENV) $(LAYOUT) flow/detail_place.tcl 2>&1 | tee $(@D)/log.txt
+
+# Continuous integration
+# Runs through global placement and stitching, stops on unconstrained endpoints, constraints that
+# match nothing, illegal macros and loose supplies, holds the floorplan and scan targets, and
+# proves the stitched netlist equal to the RTL. The scan stage's DEF is the one for the early
+# sign-off run.
+ci-flow: $(SCAN)
+	CHECK_DESIGN=$(BUILD)/scan/$(DESIGN).def $(LAYOUT_ENV) $(LAYOUT) flow/check_placed.tcl 2>&1 | tee $(BUILD)/scan/check_placed.txt
+	CHECK_DESIGN=$(BUILD)/scan/$(DESIGN).def $(LAYOUT_ENV) $(LAYOUT) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/scan/check_floorplan.txt
+	$(MAKE) equiv
+	@echo "ci-flow: early sign-off DEF is $(BUILD)/scan/$(DESIGN).def"
+
+check-floorplan: $(PLACE)
+	CHECK_DESIGN=$(BUILD)/place/$(DESIGN).def $(LAYOUT_ENV) $(LAYOUT) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check_floorplan.txt
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,101 @@
+# PBCH decoder layout settings
+
+# Design and inputs
+set design pbch_decoder
+set platform_dir $::env(PLATFORM_DIR)
+set flow_dir $::env(FLOW_DIR)
+set netlist $::env(NETLIST)
+set sdc_file constraints/func.sdc
+
+# Technology and cells
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+set slow_libs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  foreach group [list INVBUF_${vt}VT_SS_nldm_220122.lib.gz AO_${vt}VT_SS_nldm_211120.lib.gz OA_${vt}VT_SS_nldm_211120.lib.gz SIMPLE_${vt}VT_SS_nldm_211120.lib.gz SEQ_${vt}VT_SS_nldm_220123.lib] {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_$group
+  }
+}
+set macro_masters {fakeregfile_128x64 fakeram_256x64 fakeram7_128x64}
+foreach master $macro_masters {
+  lappend cell_lefs $platform_dir/lef/$master.lef
+  lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# Cells that repairs may not use
+# The small xp cells crowd the pins on M1, DFFHQx4 and the falling-edge flops have no scan twin,
+# and clock gates come only from the RTL.
+set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFL* DHL* DLL* ICG*}
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# Floorplan
+# Cells (with their scan twins), taps and macros fill this share of the core at first placement.
+set target_utilization 0.52
+set utilization_band 0.015
+set core_aspect 1.3
+set core_margin 1.08
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Macro keep-outs
+# Rows stop this far from every macro edge, and pieces under 14 um are dropped because they get no tap.
+set macro_keepout_x 0.540
+set macro_keepout_y 0.540
+set row_min_width 14.0
+
+# Pin-side halos
+# Each holds five BUFx2 hold buffers (0.0729 um2) per switching input pin at 60% fill:
+# fakeregfile_128x64 has 80 such pins on 33.6 um (1.45 um), fakeram_256x64 has 74 on 42 um
+# (1.07 um) and fakeram7_128x64 has 73 on 21.6 um (2.05 um). The write masks are tied and need none.
+set pin_halo [dict create fakeregfile_128x64 1.458 fakeram_256x64 1.080 fakeram7_128x64 2.052]
+set channel_width 14.0
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set west_pins {llr_* clk rst_n scan_in* scan_en test_mode}
+set east_pins {res_* reg_* scan_out*}
+
+# Power grid
+set rail_width 0.018
+set mesh_m5 {width 0.120 spacing 0.072 pitch 2.160 offset 1.080}
+set mesh_m6 {width 0.288 spacing 0.096 pitch 4.320 offset 1.080}
+set strap_m8 {width 1.600 spacing 2.000 pitch 14.400 offset 4.000}
+set strap_m9 {width 1.600 spacing 2.000 pitch 14.400 offset 4.000}
+set macro_m5 {width 0.120 spacing 0.072 pitch 2.160 offset 0.540}
+# V6 cuts need 45 nm of space under the rules deck, more than the default arrays leave, and V8
+# cuts are spread to the pitch that the kit's sign-off wants.
+set cut_pitch_v6 0.078
+set cut_pitch_v8 0.114
+
+# Placement and routing layers
+# Signals stay within M1 to M7 and leave M1 to the cell pins.
+set place_density 0.60
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Spare cells
+# A cluster with its tie cell takes 1.37 um2, so 2% of about 7,550 um2 of cells asks for 110
+# clusters. Over about 17,000 um2 of rows that is a pitch near 12 um, well under the 20 um limit.
+# The spare stage derives the pitch again from the placed design.
+set spare_share 0.02
+set spare_pitch_limit 20.0
+set spare_cells {
+  nand NAND2x1_ASAP7_75t_R
+  nor NOR2x1_ASAP7_75t_R
+  xor XOR2x2_ASAP7_75t_R
+  mux AO22x1_ASAP7_75t_R
+  mux_inv INVx1_ASAP7_75t_R
+  inv_a INVx1_ASAP7_75t_R
+  inv_b INVx1_ASAP7_75t_R
+  flop_a SDFHx1_ASAP7_75t_R
+  flop_b SDFHx1_ASAP7_75t_R
+}
+set tie_low_cell TIELOx1_ASAP7_75t_R
+
+# Scan
+set scan_chains_core 7
+set scan_chain_port 7
