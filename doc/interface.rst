@@ -159,6 +159,10 @@ pending
 DECODE with a mask of 0                           nothing happens and no bit is set, busy or not
 CTX_PERIOD write during an SSB of that context    applies to the next SSB; the SSB in progress
                                                   already took its index and stepped
+CTX_PERIOD write while a START of that context    the write lands first and the start then sets
+is pending                                        the index to 0
+an SSB that stops before its 108th beat with no   it stays in progress, so clears and decoder
+new llr_first                                     loads wait until it ends
 decoder load and combiner on one bank             the load runs only between SSBs, with
                                                   llr_ready low; beats wait
 full result queue                                 the decoder waits at the end of the

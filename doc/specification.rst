@@ -182,14 +182,15 @@ context[1] x 2 + 1, at address {context[0], word}. Every bank word holds eight
 LLRs of codeword positions 8 x word to 8 x word + 7, lane l in bits 8l + 7 to
 8l. A beat writes the banks of every hypothesis that takes its period and
 leaves the others alone. The read of a beat's word and the write of the sum
-are a few cycles apart, and the same word is written again at the earliest 64
-beats later, so no bypass is needed.
+are four cycles apart, and the same word is written again at the earliest 44
+beats later (a repeat beat, then the next SSB of the context), so no bypass is
+needed.
 
 An accumulate clips when the true sum lies outside -127 to +127. The combiner
 registers, per beat, whether any lane of any written hypothesis clipped, and
 pulses the beat's context on its clip output. The status bit clipped is
-cleared at the start of every accepted SSB of the context. Flip bits of
-hypotheses that do not take the period are 0.
+cleared at the start of every accepted SSB of the context. Hypotheses that do
+not take the period are not written, so their flip bits have no effect.
 
 A start command clears the context's 64 words in all eight of its banks. The
 combiner runs it only between SSBs and holds ``llr_ready`` low for the 64

@@ -91,12 +91,14 @@ module pbch_decoder #(
   logic                evt_stray_beat;
 
   // input to mask
+  logic        beat_header_valid;
+  logic [1:0]  beat_header_context;
+  logic [2:0]  beat_header_step;
   logic        beat_valid;
   logic        beat_first;
   logic [1:0]  beat_context;
   logic [5:0]  beat_word;
   logic [63:0] beat_llr;
-  logic [2:0]  beat_step;
   logic [7:0]  beat_take;
   logic        stream_hold;
   logic        stream_held;
@@ -192,12 +194,14 @@ module pbch_decoder #(
     .period_accept    (period_accept),
     .stream_hold      (stream_hold),
     .stream_held      (stream_held),
+    .beat_header_valid   (beat_header_valid),
+    .beat_header_context (beat_header_context),
+    .beat_header_step    (beat_header_step),
     .beat_valid       (beat_valid),
     .beat_first       (beat_first),
     .beat_context     (beat_context),
     .beat_word        (beat_word),
     .beat_llr         (beat_llr),
-    .beat_step        (beat_step),
     .beat_take        (beat_take),
     .ctx_cell_id      (ctx_cell_id),
     .ctx_ssb_index    (ctx_ssb_index),
@@ -218,12 +222,14 @@ module pbch_decoder #(
     .clk            (clk_front),
     .rst_n          (core_rst_n),
     .ctx_cell_id    (ctx_cell_id),
+    .beat_header_valid   (beat_header_valid),
+    .beat_header_context (beat_header_context),
+    .beat_header_step    (beat_header_step),
     .beat_valid     (beat_valid),
     .beat_first     (beat_first),
     .beat_context   (beat_context),
     .beat_word      (beat_word),
     .beat_llr       (beat_llr),
-    .beat_step      (beat_step),
     .beat_take      (beat_take),
     .masked_valid   (masked_valid),
     .masked_context (masked_context),
@@ -245,7 +251,6 @@ module pbch_decoder #(
     .masked_take     (masked_take),
     .masked_flip     (masked_flip),
     .stream_held     (stream_held),
-    .ctx_in_progress (ctx_in_progress),
     .start_request   (start_request),
     .start_context   (start_context),
     .start_accept    (start_accept),
