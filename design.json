@@ -59,7 +59,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=basic"
+      "+test=basic",
+      "+test=combine +stall=1 +phase=3.7",
+      "+test=contexts +phase=0",
+      "+test=periods +stall=1 +phase=6.1",
+      "+test=flags +phase=8.85",
+      "+test=missed +stall=1 +phase=1.9",
+      "+test=saturate +phase=4.45",
+      "+test=workload",
+      "+test=idle",
+      "+test=core_reset +phase=2.35",
+      "+test=reg_reset +phase=5.55",
+      "+test=basic +backlog=1 +stall=1 +phase=7.15 +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
