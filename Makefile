@@ -17,11 +17,18 @@ GLOBAL := $(BUILD)/global/$(DESIGN).odb
 SPARES := $(BUILD)/spares/$(DESIGN).odb
 SCAN := $(BUILD)/scan/$(DESIGN).odb
 PLACE := $(BUILD)/place/$(DESIGN).odb
+CTS := $(BUILD)/cts/$(DESIGN).odb
+ROUTE := $(BUILD)/route/$(DESIGN).odb
+ECO := $(BUILD)/eco/$(DESIGN).odb
+FINAL := $(BUILD)/final/$(DESIGN).odb
+GDS := $(BUILD)/final/$(DESIGN).gds
+VIEWS := $(BUILD)/views/$(DESIGN).lef
 LAYOUT_ENV := FLOW_DIR=$(BUILD) NETLIST=$(NETLIST)
 
 include tools/tools.mk
+include verify.mk
 
-.PHONY: flow synth floorplan global spares scan place ci-flow check-floorplan clean-flow FORCE
+.PHONY: flow synth floorplan global spares scan place cts route eco finish layout views picture ci-flow check-floorplan clean-flow FORCE
 
 flow: place
 
@@ -31,6 +38,13 @@ global: $(GLOBAL)
 spares: $(SPARES)
 scan: $(SCAN)
 place: $(PLACE)
+cts: $(CTS)
+route: $(ROUTE)
+eco: $(ECO)
+finish: $(FINAL)
+layout: $(GDS)
+views: $(VIEWS)
+picture: doc/layout.png
 
 # Content stamps
 # A stage reruns when the hash of its inputs changes, not when a file is merely touched:
@@ -84,6 +98,51 @@ $(BUILD)/place/inputs.sha: $(SCAN) FORCE
 
 $(PLACE): $(BUILD)/place/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/detail_place.tcl 2>&1 | tee $(@D)/log.txt
+
+# Clock tree, with hold repair at the fast corner
+$(BUILD)/cts/inputs.sha: $(PLACE) FORCE
+	$(call stamp,$(PLACE) flow/config.tcl flow/cts.tcl constraints/func.sdc $(LAYOUT_FILES))
+
+$(CTS): $(BUILD)/cts/inputs.sha
+	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(@D)/log.txt
+
+# Global and detailed routing
+$(BUILD)/route/inputs.sha: $(CTS) FORCE
+	$(call stamp,$(CTS) flow/config.tcl flow/route.tcl constraints/func.sdc $(LAYOUT_FILES))
+
+$(ROUTE): $(BUILD)/route/inputs.sha
+	$(LAYOUT_ENV) $(LAYOUT) flow/route.tcl 2>&1 | tee $(@D)/log.txt
+
+# Last timing fixes on the routed database
+$(BUILD)/eco/inputs.sha: $(ROUTE) FORCE
+	$(call stamp,$(ROUTE) flow/config.tcl flow/eco.tcl constraints/func.sdc $(LAYOUT_FILES))
+
+$(ECO): $(BUILD)/eco/inputs.sha
+	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(@D)/log.txt
+
+# Fill, final database, DEF and GDS
+$(BUILD)/final/inputs.sha: $(ECO) FORCE
+	$(call stamp,$(ECO) flow/config.tcl flow/finish.tcl $(LAYOUT_FILES))
+
+$(FINAL): $(BUILD)/final/inputs.sha
+	$(LAYOUT_ENV) $(LAYOUT) flow/finish.tcl 2>&1 | tee $(@D)/log.txt
+
+$(GDS): $(FINAL) flow/merge_gds.py
+	klayout -zz -rd def_file=$(BUILD)/final/$(DESIGN).def -rd gds_file=$@ -r flow/merge_gds.py 2>&1 | tee $(BUILD)/final/gds_log.txt
+
+# Hand-off views
+$(BUILD)/views/inputs.sha: $(GDS) FORCE
+	$(call stamp,$(FINAL) flow/config.tcl flow/views.tcl constraints/func.sdc $(LAYOUT_FILES))
+
+# Each corner runs in a session of its own, and the slow one also writes the LEF, netlist and SDC.
+$(VIEWS): $(BUILD)/views/inputs.sha
+	for corner in fast typical slow; do \
+	  VIEW_CORNER=$$corner $(LAYOUT_ENV) $(LAYOUT) flow/views.tcl 2>&1 | tee $(@D)/log_$$corner.txt || exit 1; \
+	done
+
+# Layout picture for the README
+doc/layout.png: $(GDS)
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE=$@ openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(BUILD)/final/picture_log.txt
 
 # Continuous integration
 # Runs through global placement and stitching, stops on unconstrained endpoints, constraints that

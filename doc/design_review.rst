@@ -106,3 +106,72 @@ covers it. A row whose cover is still open says so.
      - minor
      - Pitch derived from 2% of cell area, about 11 um.
      - spare-cell check (area share and largest spacing), open
+
+Review of the changed architecture
+----------------------------------
+
+The decoder's partial sums, the number of LLR update units, the clock gating,
+the reset bypass and the decoder SRAM placement changed after the first
+synthesis. The changed plan was reviewed in the same way, by a reviewer given
+only the requirements and the changed plan. Findings C2 and C5 stand open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - Inactive paths carry the largest metric. A disagreeing candidate of an
+       inactive path would wrap to a small 16-bit metric and push out path 0.
+     - serious (as read)
+     - None needed. The RTL orders on the active flag before the metric
+       (``u_decoder/u_select``), so an inactive candidate is never ahead of
+       an active one, and the metric adder never sees 65,535.
+     - decoder unit bench (all-zero and saturated channels, L = 4 to 8);
+       testbench run ``test=basic``
+   * - C2
+     - The A1 sticky flag: if the reserved status bits read constant 0 and the
+       read select folds away, A1 needs about 31 gates.
+     - moderate
+     - The STATUS read select is a kept net (``u_regs/status_read_select``)
+       and the clear strobes are kept, so A1 needs the flags (about 12
+       gates and 4 spare flops) and 4 AND terms into the read data. Open
+       until the A1 gate count is measured.
+     - A1 record, open
+   * - C3
+     - A1 may have to change M1 wiring, breaking the empty XOR, if a hook
+       net or a spare input is routed on M1.
+     - moderate
+     - Signals route from M2 up, so M1 holds only cell shapes and pins,
+       which the respin does not touch. Open until the XOR is run.
+     - A1 XOR of the GDS layers through M1, open
+   * - C4
+     - A register request forwarded just before a core reset is written into
+       a register file held in reset and acknowledged during the reset.
+     - moderate
+     - None needed. The clk side performs an access only while the
+       synchronized core reset is released (``u_regs``), so the request waits
+       and is served after the reset.
+     - testbench run ``test=core_reset``; register unit bench (16 requests
+       raised early in a reset)
+   * - C5
+     - Only the three coarse gates exist, although the requirements ask for
+       clock gating throughout. Decision, metric and queue flops are clocked
+       on every decoder cycle.
+     - moderate
+     - Infer fine gates in synthesis and connect their test enables to
+       ``scan_en`` before stitching. Open.
+     - scan shift check through every chain; idle power check
+   * - C6
+     - The plan would need eight asynchronous-reset flops if the resets
+       crossing into the other domain were reset synchronizers.
+     - minor
+     - None needed. Those two crossings are plain two-stage bit
+       synchronizers of the already synchronized resets, made of scan flops
+       in the chains. Only the four flops of the two reset synchronizers are
+       off the chains.
+     - scan chain check (chain membership)

@@ -1,0 +1,30 @@
+# Model, testbench, sign-off and continuous integration
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: model-test cases bench function early ci
+
+# Check the model against its own references
+model-test:
+	python3 model/selftest.py
+	python3 model/cycles.py
+
+# Rewrite the test cases from the model
+cases:
+	python3 model/make_cases.py
+
+# Run the testbench on the RTL through the sign-off command
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(THREADS)
+
+# Bench, coverage and mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(THREADS)
+
+# Constraints and taps on the stitched placement
+early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan/$(DESIGN).def --out $(SIGNOFF_OUT)/early -j $(THREADS)
+
+# Everything CI runs on a landing
+ci: model-test function early
