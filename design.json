@@ -59,7 +59,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=basic",
+      "+test=orderings +phase=9.3",
       "+test=combine +stall=1 +phase=3.7",
       "+test=contexts +phase=0",
       "+test=periods +stall=1 +phase=6.1",

@@ -132,7 +132,8 @@ only the requirements and the changed plan. Findings C2 and C5 stand open.
        (``u_decoder/u_select``), so an inactive candidate is never ahead of
        an active one, and the metric adder never sees 65,535.
      - decoder unit bench (all-zero and saturated channels, L = 4 to 8);
-       testbench run ``test=basic``
+       testbench runs that play the basic case (``test=core_reset``,
+       ``test=reg_reset``, ``test=basic +backlog=1``)
    * - C2
      - The A1 sticky flag: if the reserved status bits read constant 0 and the
        read select folds away, A1 needs about 31 gates.

@@ -84,7 +84,9 @@ address    name             access  fields
 0x004      COMMAND          WO      [1:0] context, [2] START, [3] DECODE,
                                     [15:8] hypothesis mask (for DECODE)
 0x008      STATUS           RO/W1C  see below
-0x00C      DECODE_CYCLES    RO      [15:0] cycles of the last decoded hypothesis
+0x00C      DECODE_CYCLES    RO      [15:0] cycles of the last decoded hypothesis,
+                                    from the cycle its first bank word is loaded
+                                    to the first cycle its result is offered
 0x010+16c  CTX_CONFIG(c)    RW      [1:0] period (0: 2 frames, 1: 4 frames,
                                     2 and 3: 8 frames), [2] Lmax is 8,
                                     [3] SFN[0] known, [4] SFN[0],

@@ -338,8 +338,11 @@ final choice                                     7
 total, limit 12,000                              5,715
 ===============================================  ===============
 
-At L = 4 the count is 4,691. The decoder's own DECODE_CYCLES register gives
-the same count, and the testbench measures it from the ports.
+At L = 4 the count is 4,691. The count of a real decode varies by a few
+cycles with the known flags and with the number of paths the final choice
+checks (5,707 to 5,722 at L = 8). The decoder's DECODE_CYCLES register gives
+the count of the last hypothesis, and the testbench measures it from the
+ports.
 
 Firmware notes
 ~~~~~~~~~~~~~~

@@ -70,11 +70,13 @@ Bits 127 to 120 hold the opcode.
 opcode  word     fields
 ======  =======  ==================================================================
 0x00    END      the case is over once every expected result has arrived
-0x01    WRITE    [111:96] address, [31:0] data
+0x01    WRITE    [111:96] address, [31:0] data, [66:64] acknowledge rule of a write
+                 that meets an SSB or a decode (0 for none, see Meeting requests run)
 0x02    READ     [111:96] address, [63:32] mask, [31:0] value, which the read data
                  AND the mask must equal
 0x03    SSB      [41:40] context, [34:32] SSB index, [25:16] cell ID, [7:0] number
-                 of BEAT words that follow (108, or fewer for an SSB cut short)
+                 of BEAT words that follow (108, or fewer for an SSB cut short),
+                 [63:56] idle cycles that the bench leaves after every beat
 0x04    BEAT     [63:0] ``llr_data`` of one beat (the first after an SSB word goes
                  with ``llr_first`` and the header)
 0x05    EXPECT   one expected result: [97:96] context, [90:88] hypothesis,
@@ -82,14 +84,31 @@ opcode  word     fields
 0x06    WAIT     wait until every result expected so far has arrived and
                  STATUS.decoder_busy reads 0
 0x07    IDLE     [31:0] ``clk`` cycles with nothing offered
+0x08    DURING   [7:0] beat count. Placed after the beats of an SSB, it marks the
+                 WRITE and READ words after it to be played while that SSB
+                 streams, from the time that this many of its beats are taken
+0x09    AFTER    [31:16] result count, [15:0] cycles. Placed after a DECODE word
+                 and followed by one WRITE or one SSB, then a second DECODE word
+                 of the same context. Both DECODEs are written as one command,
+                 and the WRITE or SSB is played this many cycles after the
+                 case's result of that count is taken
 ======  =======  ==================================================================
 
 The bench plays the words in order. It streams an SSB to its last beat before
-it goes on, so a register access never overlaps an SSB of the case, while a
-decode does run on during later SSBs. A DECODE is a WRITE to COMMAND with bit
-3 set. The expected results are matched in file order. A case must START
-every context it uses, because the banks keep their contents through a core
-reset and start from random contents in gate-level runs.
+it goes on, so a register access never overlaps an SSB of the case unless a
+DURING word marks it, while a decode does run on during later SSBs. A DECODE
+is a WRITE to COMMAND with bit 3 set. The expected results are matched in
+file order. A case must START every context it uses, because the banks keep
+their contents through a core reset and start from random contents in
+gate-level runs.
+
+The file order is also the order in which the model takes the words, and the
+model skips the two markers. This works because the interface document puts
+a START, a DECODE or a CTX_PERIOD write that meets an SSB after that SSB, and
+a START or an SSB that meets a decode after the hypothesis that is then being
+loaded or decoded, so no expected result depends on a cycle count. A DURING
+group is played by a second process while the SSB streams, and the case goes
+on when both are done.
 
 Checks in every run
 -------------------
@@ -130,43 +149,50 @@ result. A count is kept only when ``res_ready`` was high throughout, and only
 for results of the context and hypotheses that the command named, in
 ascending order. A count above 12,000 is an error. At the next WAIT after the
 last hypothesis, the bench reads DECODE_CYCLES and requires it to lie within
-5% of the last count, since the two start and stop a few cycles apart. The
-workload run prints ``FIGURE decode_cycles N`` with the largest count it
-measured.
+5% of the last count, since the two start and stop a few cycles apart.
+
+Where that count was taken from the previous result, with no beat offered and
+no START written in between, DECODE_CYCLES must be exactly 8 cycles less.
+These 8 cycles are the result hand-over and the next load request through the
+combiner. The figure is the design's own, not the specification's, and it is
+held exactly so that a change of latency in the combiner or the result path
+is seen at the ports. The workload run prints ``FIGURE decode_cycles N`` with
+the largest count it measured.
 
 Runs
 ----
 
-==================================================  ==============================================  ======
-run                                                 what it drives and checks                       review
-==================================================  ==============================================  ======
-``+test=basic``                                     one SSB into context 0, all eight hypotheses
-                                                    decoded and checked
-``+test=combine +stall=1 +phase=3.7``               four periods of one cell, decoded after the
-                                                    first and the fourth, with stream and result
-                                                    backpressure
-``+test=contexts +phase=0``                         contexts 0 (cell 17) and 1 (cell 300)           R1
-                                                    interleaved SSB by SSB, each decoded with its
-                                                    own cell ID, with coinciding clock edges
-``+test=periods +stall=1 +phase=6.1``               a 40 ms cell and an 80 ms cell                  R2
-``+test=flags +phase=8.85``                         each known flag clear, set, and set with the    R3
-                                                    wrong value, half-frame bit 1
-``+test=missed +stall=1 +phase=1.9``                skipped occasion with a CTX_PERIOD write,       R6
-                                                    ninth period dropped, SSB cut at beat 40,
-                                                    mismatch, restart
-``+test=saturate +phase=4.45``                      clipping sums and -128 inputs, STATUS.clipped
-``+test=workload``                                  SSBs into all four contexts while the decoder
-                                                    works through 48 hypotheses, which prints the
-                                                    decode figure and gives the activity for
-                                                    power
-``+test=idle``                                      configuration and a START of every context,
-                                                    then 16,000 cycles with clocks alone, in which
-                                                    ``llr_ready`` must stay high and STATUS 0
-``+test=core_reset +phase=2.35``                    core reset alone, see below                     R4, R5
-``+test=reg_reset +phase=5.55``                     register-port reset alone, see below            R7
-``+test=basic +backlog=1 +stall=1 +phase=7.15``     full result queue, rejected commands, see
-                                                    below
-==================================================  ==============================================  ======
+========================================================  ==============================================  ======
+run                                                       what it drives and checks                       review
+========================================================  ==============================================  ======
+``+test=orderings +phase=9.3``                            requests that meet an SSB or a decode, see
+                                                          below, and one SSB decoded under all eight
+                                                          hypotheses
+``+test=combine +stall=1 +phase=3.7``                     four periods of one cell, decoded after the
+                                                          first and the fourth, with stream and result
+                                                          backpressure
+``+test=contexts +phase=0``                               contexts 0 (cell 17) and 1 (cell 300)           R1
+                                                          interleaved SSB by SSB, each decoded with its
+                                                          own cell ID, with coinciding clock edges
+``+test=periods +stall=1 +phase=6.1``                     a 40 ms cell and an 80 ms cell                  R2
+``+test=flags +phase=8.85``                               each known flag clear, set, and set with the    R3
+                                                          wrong value, half-frame bit 1
+``+test=missed +stall=1 +phase=1.9``                      skipped occasion with a CTX_PERIOD write,       R6
+                                                          ninth period dropped, SSB cut at beat 40,
+                                                          mismatch, restart
+``+test=saturate +phase=4.45``                            clipping sums and -128 inputs, STATUS.clipped
+``+test=workload``                                        SSBs into all four contexts while the decoder
+                                                          works through 48 hypotheses, which prints the
+                                                          decode figure and gives the activity for
+                                                          power
+``+test=idle``                                            configuration and a START of every context,
+                                                          then 16,000 cycles with clocks alone, in which
+                                                          ``llr_ready`` must stay high and STATUS 0
+``+test=core_reset +phase=2.35``                          core reset alone, see below                     R4, R5
+``+test=reg_reset +phase=5.55``                           register-port reset alone, see below            R7
+``+test=basic +backlog=1 +stall=1 +phase=7.15 +seed=2``   full result queue, rejected commands, see
+                                                          below
+========================================================  ==============================================  ======
 
 The idle run prints ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``
 around its window, so that the idle power is taken over the clocks alone.
@@ -200,8 +226,10 @@ all eight hypotheses taking it, and CTX_CONFIG 0.
    A read raised during the reset must return CAPABILITY.
 #. An access in the first ``reg_clk`` cycle after a reset, which must read
    the reset value.
-#. Status flags: plain SSBs raise mismatch and out_of_range in all four
-   contexts, cut_short in contexts 0 to 2, stray_beat and command_error.
+#. Status flags: after a START of every context, so that no accumulate can
+   clip on the random words of a context that the case never started, plain
+   SSBs raise mismatch and out_of_range in all four contexts, cut_short in
+   contexts 0 to 2, stray_beat and command_error.
    STATUS and every CTX_STATE are checked, ones written to bits that are not
    W1C must change nothing, and each W1C bit is cleared alone while the
    others stay set. A core reset then clears them all.
@@ -227,6 +255,54 @@ since the core keeps running.
 Every reset is followed by an access in the first ``reg_clk`` cycle after
 release, and the read after it must return CAPABILITY.
 
+Meeting requests run
+~~~~~~~~~~~~~~~~~~~~
+
+The orderings run plays the case ``orderings``, whose writes meet an SSB or a
+decode in the ways that the interface document's table of meeting requests
+lists. Each of these writes carries a rule on the time of its acknowledge, so
+that the run fails when a write misses what it was meant to meet.
+
+=====  ==============================================================================
+rule   the acknowledge must arrive
+=====  ==============================================================================
+1      while the SSB still streams, before its last beat is taken
+2      only after the last beat of the SSB is taken
+3      before the next result is taken
+4      before the next result is taken. The bench raises the write only once
+       ``llr_ready`` has fallen for the decoder load after the result, and
+       requires one low window of at least 128 cycles for the load and the clear
+       that waits behind it
+=====  ==============================================================================
+
+After an SSB during which a START was written, ``llr_ready`` must fall within
+200 cycles of the SSB's last beat and stay low for at least the 64 cycles of a
+clear. Every result is checked against the model as in the other runs.
+
+===================================================  ======  =========================================
+what meets what                                      rule    what the results and reads show
+===================================================  ======  =========================================
+START of context 1, START and DECODE of context 1    1, 1,   command_error, contexts 1 and 2 cleared
+in one write, and START of context 2, all during     2       and not captured, context 0 decoded
+an SSB of context 0 with three idle cycles after             under all eight hypotheses with its whole
+each beat                                                    SSB, context 1 decoding cleared words
+CTX_PERIOD(2) written with 3 during the SSB of       1       CTX_PERIOD reads 3 after the SSB and 4
+period 1                                                     after the next, which combines as period 3
+DECODE of context 1 during its second SSB            1       both hypotheses include that SSB
+START of context 0 after the third of eight          4       hypotheses 0 to 3 decode the old words,
+results, which meets the load of the fourth                  4 to 7 the cleared words
+START of context 2 1,500 cycles after the first of   3       hypotheses 0 and 1 old, 2 and 3 cleared
+four results, while the second is decoded
+START of context 3 during an SSB of its own          1       CTX_STATE and CTX_PERIOD of a started
+                                                             context, and the next first period
+                                                             decodes alone
+SSB of context 3 streamed 1,000 cycles after the     none    the SSB ends before the next result,
+first of four results                                        and hypotheses 4 and 5 decode without
+                                                             it, 6 and 7 with it
+SSB of context 3 cut at beat 40 by one of context 1  none    STATUS.cut_short of context 3 and
+                                                             CTX_STATE(3) invalid
+===================================================  ======  =========================================
+
 Full result queue
 ~~~~~~~~~~~~~~~~~
 
@@ -243,49 +319,108 @@ Results
 -------
 
 The runs below were made on the RTL with the sign-off command's bench check,
-LIST_SIZE 8. Together they take about 7 s of simulation.
+LIST_SIZE 8. Together they take about 8 s of simulation.
 
-==================================================  =======  ========
-run                                                 result   time (s)
-==================================================  =======  ========
-``+test=basic``                                     pass     0.5
-``+test=combine +stall=1 +phase=3.7``               pass     0.2
-``+test=contexts +phase=0``                         pass     0.2
-``+test=periods +stall=1 +phase=6.1``               pass     0.3
-``+test=flags +phase=8.85``                         pass     0.3
-``+test=missed +stall=1 +phase=1.9``                pass     0.3
-``+test=saturate +phase=4.45``                      pass     0.2
-``+test=workload``                                  pass     2.8
-``+test=idle``                                      pass     0.1
-``+test=core_reset +phase=2.35``                    pass     0.7
-``+test=reg_reset +phase=5.55``                     pass     0.6
-``+test=basic +backlog=1 +stall=1 +phase=7.15``     pass     0.6
-==================================================  =======  ========
+========================================================  =======  ========
+run                                                       result   time (s)
+========================================================  =======  ========
+``+test=orderings +phase=9.3``                            pass     2.1
+``+test=combine +stall=1 +phase=3.7``                     pass     0.3
+``+test=contexts +phase=0``                               pass     0.3
+``+test=periods +stall=1 +phase=6.1``                     pass     0.3
+``+test=flags +phase=8.85``                               pass     0.4
+``+test=missed +stall=1 +phase=1.9``                      pass     0.5
+``+test=saturate +phase=4.45``                            pass     0.2
+``+test=workload``                                        pass     2.4
+``+test=idle``                                            pass     0.1
+``+test=core_reset +phase=2.35``                          pass     0.8
+``+test=reg_reset +phase=5.55``                           pass     0.3
+``+test=basic +backlog=1 +stall=1 +phase=7.15 +seed=2``   pass     0.7
+========================================================  =======  ========
 
 The largest decode count was 5,730 cycles a hypothesis (limit 12,000), and
 DECODE_CYCLES read 5,722. The same runs reached 99.8% of the RTL's lines and
-99.3% of its branches, and caught 27 of 30 drawn mutants (16 of 20 in
-control logic). Every run also passes in a four-state simulator, and from
-random initial register states in a build of the bench outside the sign-off
-command (three seeds for the basic, missed, idle, reset and backlog runs, one
-for the others). Gate-level runs have not been made, because no netlist
-exists yet.
+99.6% of its branches, and caught 28 of 30 drawn mutants (16 of 20 in
+control logic) at the default seed. Every run also passes in a four-state
+simulator, and in a Verilator build of the RTL from registers and memories
+that start at zero, at one and at random values (three seeds). The runs have
+not yet been made on a netlist.
 
-Two of the surviving mutants need new cases rather than new checks. One
-inverts a bit of the hypothesis sum in the mask generator, which only a case
-that combines several periods and then decodes all eight hypotheses would
-show. The other holds one decision bit of path slot 7, which needs a decode
-at low SNR in which that slot wins. The others are a clock gate's inverted
-clock, a reset value that the decoder overwrites before use, and three
-conditions in the decoder and combiner whose change these cases do not show.
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The mutant check of the sign-off command (``make function``, default seed)
+leaves the six survivors below. None of them changes anything at the ports
+under any input sequence, for the reason given in the table, so no test can
+catch them and they stay listed. Each was also repeated alone against all
+twelve runs on a build of the mutant check's netlist, and every run passed.
+
+========  ==========================================  ==========================================
+survivor  change                                      why the ports cannot show it
+========  ==========================================  ==========================================
+22        bit 1 of ``6 + ssb_step`` stuck at 1 in     Hypothesis 6 takes a period only while
+          ``u_mask`` (the SFN[2] difference of        6 + k f is at most 7, that is at steps 0
+          hypothesis 6)                               and 1, where the sum is 6 or 7 and bit 1
+                                                      is already 1. At other steps the combiner
+                                                      never writes hypothesis 6, so its flip
+                                                      bits are not used.
+24        decision bit 44 of slot 7 stuck at 1 in     Bit 44 is leaf 500, whose bits 5 to 8 are
+          ``u_decoder.sram_decisions``                all 1, so it lies in the right half of
+                                                      every node of 64 leaves or more. The SRAM
+                                                      steps sum only the decisions of a left
+                                                      child, so their mask never selects bits 30
+                                                      to 55. The chosen message does not pass
+                                                      through this term.
+91        ``accumulate_valid`` stuck at 1 as the      The add-stage registers then load on every
+          enable of the combiner's add stage          combiner edge. The beat registers change
+                                                      only on a beat, and the next edge always
+                                                      has ``accumulate_valid`` set, so both load
+                                                      the same value. They differ only after a
+                                                      core reset that catches a beat in the mask
+                                                      generator, and then only while
+                                                      ``add_valid`` is low, when the values reach
+                                                      nothing but the banks' write address and
+                                                      data pins with write enable low.
+99        ``info_count == bit_index`` stuck at 1 in   ``info_count`` always equals the number of
+          ``leaf_is_info``                            information positions below ``next_leaf``,
+                                                      because both are reset at the start of
+                                                      every hypothesis and step together. The
+                                                      comparison is therefore true wherever the
+                                                      position comparison beside it is.
+100       bit 1 of the reset value of                 ``level`` is set to 9 at the start of every
+          ``u_decoder.level`` (11 instead of 9)       hypothesis. Before that, every use is gated
+                                                      by ``issue`` or registered with a valid flag
+                                                      that is low.
+106       ``leaf_valid`` inverted as the enable of    ``select_index`` is used at
+          ``select_index``                            ``select_apply``, two cycles after
+                                                      ``leaf_valid``. Inverted, it loads one cycle
+                                                      later from the same ``leaf_index``, because
+                                                      a selecting leaf is followed by at least
+                                                      four cycles without a leaf.
+========  ==========================================  ==========================================
+
+Mutant 11, the combiner trunk's clock gate clocked by the inverted ``clk``,
+survived the earlier benches. It moved every trip through the combiner half a
+cycle earlier. It changed no result and no register value, but a hypothesis then
+took 6 cycles more than DECODE_CYCLES at the ports instead of 8. The exact
+check of that figure (see Decode cycles) now catches it in seven of the
+twelve runs.
 
 Not covered
 -----------
 
-The bench streams each SSB to its end before it moves on, so these rows of
-the interface document's table of meeting requests are not exercised:
-START during an SSB, DECODE while an SSB of that context streams, START while
-the decoder loads that context, START of a context being decoded, START while
-a start is pending and a CTX_PERIOD write during an SSB. The flag phase cuts
-SSBs of contexts 0 to 2 short and the ``missed`` case one of context 2, so
-cut_short of context 3 is never raised.
+These rows of the interface document's table of meeting requests are not
+exercised:
+
+* A CTX_PERIOD write while one is pending. The input unit takes a period
+  write in the cycle after it reaches the core, and the register port is
+  far slower than that, so the ports cannot make two meet.
+* A CTX_PERIOD write while a START of that context is pending. The case
+  format puts each write where the model takes it, and this row needs the
+  bench to raise the START first although the model takes the write first.
+* An SSB that stops before its 108th beat with no new ``llr_first``, while a
+  clear or a load waits for it. The cases cut SSBs short only with a new
+  ``llr_first`` at once.
+
+The interface document does not say whether a START or a decoder load runs
+first when both wait for the same SSB to end, so no case lets them meet.

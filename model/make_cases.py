@@ -11,7 +11,7 @@ from pathlib import Path
 
 import casefile
 from block import (
-    ADDR_CAPABILITY, ADDR_COMMAND, ADDR_DECODE_CYCLES, ADDR_STATUS,
+    ADDR_CAPABILITY, ADDR_COMMAND, ADDR_DECODE_CYCLES, ADDR_STATUS, COMMAND_DECODE,
     STATUS_CLIPPED_SHIFT, STATUS_DECODER_BUSY, STATUS_W1C, Block,
     addr_ctx_config, addr_ctx_period, addr_ctx_state, command, execute,
 )
@@ -33,6 +33,17 @@ WORKLOAD_SIGMA = 16
 # Cycles left after a START for the 64-cycle clear, and before status reads
 START_IDLE = 100
 SETTLE_IDLE = 16
+
+# Markers that make the bench overlap the words around them. The model
+# ignores them and takes the words in file order.
+DURING = 0x08
+AFTER_RESULT = 0x09
+
+# Acknowledge rules of a background access, in bits 66:64 of its WRITE word
+ACK_DURING_SSB = 1
+ACK_AFTER_SSB = 2
+ACK_BEFORE_RESULT = 3
+ACK_MEETS_LOAD = 4
 
 
 class Cell:
@@ -98,7 +109,7 @@ class Case:
         self.emit(casefile.write_word(address, data))
         return self.block.write(address, data)
 
-    def read(self, address, mask=0xFFFFFFFF):
+    def read_word(self, address, mask=0xFFFFFFFF):
         value = self.block.read(address)
         if value is None:
             mask = 0
@@ -112,7 +123,11 @@ class Case:
             for context in range(4):
                 if self.dropped_last[context]:
                     mask &= ~(1 << (STATUS_CLIPPED_SHIFT + context))
-        self.emit(casefile.read_word(address, mask, value))
+        return casefile.read_word(address, mask, value), value
+
+    def read(self, address, mask=0xFFFFFFFF):
+        word, value = self.read_word(address, mask)
+        self.emit(word)
         return value
 
     def idle(self, cycles):
@@ -153,6 +168,96 @@ class Case:
         self.decodes += len(results)
         self.results += results
         return results
+
+    def ssb_during(self, context, cell, llrs, after_beat, accesses, gap=0):
+        """An SSB with register accesses raised during it once after_beat beats are taken.
+
+        accesses holds ("write", address, data, ack rule) and ("read", address)
+        tuples. They follow the SSB in the file, which is the order that the
+        interface document gives for each of them. The bench leaves gap idle
+        cycles after every beat, to make room for several accesses.
+        """
+        assert not self.block.ssb_in_progress
+        if self.decode_pending and any(a[0] == "write" and a[1] == ADDR_COMMAND and a[2] & COMMAND_DECODE
+                                       for a in accesses):
+            self.wait()
+        beats = [llrs[LANES * beat:LANES * beat + LANES] for beat in range(SSB_BEATS)]
+        accepted = self.block.ssb(context, cell.ssb_index, cell.cell_id, beats)
+        self.dropped_last[context] = not accepted
+
+        # Run the accesses on the model after the SSB, and keep their words
+        group = []
+        results = []
+        for access in accesses:
+            if access[0] == "write":
+                _, address, data, rule = access
+                group.append(casefile.write_word(address, data) | rule << 64)
+                results += self.block.write(address, data)
+            else:
+                word, _ = self.read_word(access[1])
+                group.append(word)
+
+        self.emit(casefile.ssb_word(context, cell.ssb_index, cell.cell_id, SSB_BEATS) | gap << 56)
+        for beat in beats:
+            self.emit(casefile.beat_word(beat))
+        self.emit(casefile.word(DURING, after_beat))
+        for word in group:
+            self.emit(word)
+        for result in results:
+            self.emit(casefile.expect_word(result))
+        self.decode_pending = self.decode_pending or bool(results)
+        self.decodes += len(results)
+        self.results += results
+        self.beats += SSB_BEATS
+        return results
+
+    def decode_split(self, context, hypothesis_mask, after, delay, between, words):
+        """Two DECODEs that the bench writes as one, with words played between them.
+
+        The bench plays words delay cycles after the after-th result of the
+        command is taken. The hypothesis that follows that result is then
+        being loaded or decoded, so it sees the banks as they were, and every
+        later one sees them after between(), which runs the same on the model.
+        """
+        assert not self.block.ssb_in_progress
+        if self.decode_pending:
+            self.wait()
+        hypotheses = [h for h in range(8) if hypothesis_mask >> h & 1]
+        assert after + 1 < len(hypotheses), "no hypothesis is left to follow the split"
+        first_mask = sum(1 << h for h in hypotheses[:after + 1])
+        results = self.block.write(ADDR_COMMAND, command(context, decode_mask=first_mask))
+        between()
+        results += self.block.write(ADDR_COMMAND, command(context, decode_mask=hypothesis_mask & ~first_mask))
+
+        self.emit(casefile.write_word(ADDR_COMMAND, command(context, decode_mask=first_mask)))
+        self.emit(casefile.word(AFTER_RESULT, (len(self.results) + after) << 16 | delay))
+        for word in words:
+            self.emit(word)
+        self.emit(casefile.write_word(ADDR_COMMAND, command(context, decode_mask=hypothesis_mask & ~first_mask)))
+        for result in results:
+            self.emit(casefile.expect_word(result))
+        self.decode_pending = True
+        self.decodes += len(results)
+        self.results += results
+        return results
+
+    def decode_with_start(self, context, hypothesis_mask, after, delay, start_context, rule):
+        """A DECODE with a START raised delay cycles after its after-th result is taken."""
+        def start():
+            self.block.write(ADDR_COMMAND, command(start_context, start=True))
+        word = casefile.write_word(ADDR_COMMAND, command(start_context, start=True)) | rule << 64
+        return self.decode_split(context, hypothesis_mask, after, delay, start, [word])
+
+    def decode_with_ssb(self, context, hypothesis_mask, after, delay, cell, llrs):
+        """A DECODE with an SSB of its context streamed delay cycles after its after-th result is taken."""
+        beats = [llrs[LANES * beat:LANES * beat + LANES] for beat in range(SSB_BEATS)]
+
+        def ssb():
+            self.dropped_last[context] = not self.block.ssb(context, cell.ssb_index, cell.cell_id, beats)
+        words = [casefile.ssb_word(context, cell.ssb_index, cell.cell_id, SSB_BEATS)]
+        words += [casefile.beat_word(beat) for beat in beats]
+        self.beats += SSB_BEATS
+        return self.decode_split(context, hypothesis_mask, after, delay, ssb, words)
 
     def status(self, clear=True):
         self.idle(SETTLE_IDLE)
@@ -447,6 +552,89 @@ def case_workload(list_size, rounds):
     return case
 
 
+def case_orderings(list_size):
+    rng = random.Random(909)
+    case = Case("orderings", ["Requests that meet an SSB or a decode: STARTs during an SSB, a",
+                              "START and a START with DECODE while a start is pending, a",
+                              "CTX_PERIOD write and a DECODE during an SSB of their context,",
+                              "STARTs during a decoder load and between loads, an SSB during",
+                              "a decode of its context, and an SSB of context 3 cut short."], list_size)
+    first = Cell(121, 2, 4, 0x2E6, 0, rng, amplitude=24, sigma=14)
+    second = Cell(333, 5, 8, 0x15A, 0, rng, amplitude=24, sigma=14)
+    third = Cell(642, 1, 4, 0x102, 0, rng, amplitude=14, sigma=20)
+    fourth = Cell(1000, 3, 4, 0x38C, 0, rng, amplitude=24, sigma=14)
+    cells = (first, second, third, fourth)
+    case.read(ADDR_CAPABILITY)
+    for context, cell in enumerate(cells):
+        case.configure(context, cell)
+        case.start(context)
+
+    case.comment("STARTs of contexts 1 and 2 during a slow SSB of context 0. START and DECODE together")
+    case.comment("fail at once while the first start is pending, and the second START waits for it.")
+    case.ssb(1, second, second.llrs(0))
+    case.ssb(2, third, third.llrs(0))
+    case.ssb_during(0, first, first.llrs(0), 10,
+                    [("write", ADDR_COMMAND, command(1, start=True), ACK_DURING_SSB),
+                     ("write", ADDR_COMMAND, command(1, start=True, decode_mask=1), ACK_DURING_SSB),
+                     ("write", ADDR_COMMAND, command(2, start=True), ACK_AFTER_SSB)], gap=3)
+    case.idle(2 * START_IDLE)
+    case.status()
+    for context in range(3):
+        case.read(addr_ctx_state(context))
+        case.read(addr_ctx_period(context))
+    results = case.decode(0, 0xFF)
+    check_expected(case, first, 0, results)
+    case.comment("context 1 decodes the cleared words")
+    case.decode(1, 1 << second.hypothesis)
+
+    case.comment("CTX_PERIOD write during an SSB of context 2, which skips period 2")
+    case.ssb(2, third, third.llrs(0))
+    case.ssb_during(2, third, third.llrs(1), 30, [("write", addr_ctx_period(2), 3, ACK_DURING_SSB)])
+    case.idle(SETTLE_IDLE)
+    case.read(addr_ctx_period(2))
+    case.ssb(2, third, third.llrs(3))
+    case.idle(SETTLE_IDLE)
+    case.read(addr_ctx_period(2))
+    check_expected(case, third, 2, case.decode(2, (1 << third.hypothesis) | (1 << (third.hypothesis ^ 4))))
+
+    case.comment("DECODE during an SSB of context 1, whose first load waits for the SSB")
+    case.ssb(1, second, second.llrs(0))
+    mask = (1 << second.hypothesis) | (1 << (second.hypothesis ^ 2))
+    check_expected(case, second, 1, case.ssb_during(1, second, second.llrs(1), 20,
+                                                    [("write", ADDR_COMMAND, command(1, decode_mask=mask),
+                                                      ACK_DURING_SSB)]))
+
+    case.comment("START of context 0 during the load of its fourth hypothesis")
+    case.ssb(0, first, first.llrs(1))
+    case.decode_with_start(0, 0xFF, 3, 0, 0, ACK_MEETS_LOAD)
+    case.comment("START of context 2 while its second hypothesis is decoded")
+    case.decode_with_start(2, 0x0F, 1, 1500, 2, ACK_BEFORE_RESULT)
+    case.wait()
+    case.read(addr_ctx_period(0))
+    case.read(addr_ctx_period(2))
+
+    case.comment("START of context 3 during an SSB of its own, then a fresh first period")
+    case.ssb(3, fourth, fourth.llrs(0))
+    case.ssb_during(3, fourth, fourth.llrs(1), 50,
+                    [("write", ADDR_COMMAND, command(3, start=True), ACK_DURING_SSB)])
+    case.idle(START_IDLE)
+    case.read(addr_ctx_state(3))
+    case.read(addr_ctx_period(3))
+    case.ssb(3, fourth, fourth.llrs(0))
+    case.comment("an SSB of context 3 while its second hypothesis is decoded")
+    check_expected(case, fourth, 3, case.decode_with_ssb(3, 0xF0, 1, 1000, fourth, fourth.llrs(1)))
+    case.wait()
+    case.read(addr_ctx_period(3))
+
+    case.comment("context 3 cut short at beat 40 by context 1")
+    case.ssb(3, fourth, fourth.llrs(1), beats=40)
+    case.ssb(1, second, second.llrs(2))
+    case.status()
+    case.read(addr_ctx_state(3))
+    case.end()
+    return case
+
+
 def verify(case, text):
     """Run the written words through a fresh model and compare."""
     words = casefile.parse(text)
@@ -490,6 +678,7 @@ def main():
         "missed": lambda: case_missed(args.list_size),
         "saturate": lambda: case_saturate(args.list_size),
         "workload": lambda: case_workload(args.list_size, args.workload_rounds),
+        "orderings": lambda: case_orderings(args.list_size),
     }
     names = args.names or list(builders)
     args.out.mkdir(parents=True, exist_ok=True)
