@@ -99,23 +99,26 @@ $(BUILD)/place/inputs.sha: $(SCAN) FORCE
 $(PLACE): $(BUILD)/place/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/detail_place.tcl 2>&1 | tee $(@D)/log.txt
 
-# Clock tree, with hold repair at the fast corner
+# Clock tree, with timing repair in both modes at the slow and fast corners
 $(BUILD)/cts/inputs.sha: $(PLACE) FORCE
-	$(call stamp,$(PLACE) flow/config.tcl flow/cts.tcl constraints/func.sdc $(LAYOUT_FILES))
+	$(call stamp,$(PLACE) flow/config.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_FILES))
 
 $(CTS): $(BUILD)/cts/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(@D)/log.txt
 
 # Global and detailed routing
 $(BUILD)/route/inputs.sha: $(CTS) FORCE
-	$(call stamp,$(CTS) flow/config.tcl flow/route.tcl constraints/func.sdc $(LAYOUT_FILES))
+	$(call stamp,$(CTS) flow/config.tcl flow/route.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_FILES))
 
 $(ROUTE): $(BUILD)/route/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/route.tcl 2>&1 | tee $(@D)/log.txt
 
 # Last timing fixes on the routed database
+# ECO_PARASITICS may name the parasitics folder of a sign-off run, whose SS.spef and FF.spef
+# then time the repair in place of the flow's own extraction.
+ECO_SPEF := $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
 $(BUILD)/eco/inputs.sha: $(ROUTE) FORCE
-	$(call stamp,$(ROUTE) flow/config.tcl flow/eco.tcl constraints/func.sdc $(LAYOUT_FILES))
+	$(call stamp,$(ROUTE) flow/config.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(ECO_SPEF) $(LAYOUT_FILES))
 
 $(ECO): $(BUILD)/eco/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(@D)/log.txt
@@ -141,7 +144,7 @@ $(VIEWS): $(BUILD)/views/inputs.sha
 	done
 
 # Layout picture for the README
-doc/layout.png: $(GDS)
+doc/layout.png: $(GDS) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE=$@ openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(BUILD)/final/picture_log.txt
 
 # Continuous integration

@@ -6,6 +6,7 @@ set platform_dir $::env(PLATFORM_DIR)
 set flow_dir $::env(FLOW_DIR)
 set netlist $::env(NETLIST)
 set sdc_file constraints/func.sdc
+set shift_sdc_file constraints/shift.sdc
 
 # Technology and cells
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -21,6 +22,22 @@ set macro_masters {fakeregfile_128x64 fakeram_256x64 fakeram7_128x64}
 foreach master $macro_masters {
   lappend cell_lefs $platform_dir/lef/$master.lef
   lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# Typical and fast corners
+# The SRAM and register file views are typical only, so every corner takes the same ones.
+set corner_libs [dict create slow $slow_libs]
+foreach {corner tag} {typical TT fast FF} {
+  set libs {}
+  foreach vt {R L SL} {
+    foreach group [list INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz AO_${vt}VT_${tag}_nldm_211120.lib.gz OA_${vt}VT_${tag}_nldm_211120.lib.gz SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz SEQ_${vt}VT_${tag}_nldm_220123.lib] {
+      lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_$group
+    }
+  }
+  foreach master $macro_masters {
+    lappend libs $platform_dir/lib/NLDM/$master.lib
+  }
+  dict set corner_libs $corner $libs
 }
 
 # Cells that repairs may not use
@@ -46,6 +63,13 @@ set macro_keepout_x 0.540
 set macro_keepout_y 0.540
 set row_min_width 14.0
 
+# Macro pin edges
+# No M3 or M5 track may run closer to a macro pin edge than these, outside and inside the pin.
+# Tracks 1 and 8 nm outside, and 2 to 13 nm inside, drew routing faults.
+set pin_track_layers {M3 M5}
+set pin_track_outside 0.012
+set pin_track_inside 0.015
+
 # Pin-side halos
 # Each holds five BUFx2 hold buffers (0.0729 um2) per switching input pin at 60% fill:
 # fakeregfile_128x64 has 80 such pins on 33.6 um (1.45 um), fakeram_256x64 has 74 on 42 um
@@ -63,13 +87,19 @@ set east_pins {res_* reg_* scan_out*}
 set rail_width 0.018
 set mesh_m5 {width 0.120 spacing 0.072 pitch 2.160 offset 1.080}
 set mesh_m6 {width 0.288 spacing 0.096 pitch 4.320 offset 1.080}
+set strap_m7 {width 0.544 spacing 0.576 pitch 14.400 offset 11.200}
 set strap_m8 {width 1.600 spacing 2.000 pitch 14.400 offset 4.000}
 set strap_m9 {width 1.600 spacing 2.000 pitch 14.400 offset 4.000}
 set macro_m5 {width 0.120 spacing 0.072 pitch 2.160 offset 0.540}
 # V6 cuts need 45 nm of space under the rules deck, more than the default arrays leave, and V8
-# cuts are spread to the pitch that the kit's sign-off wants.
-set cut_pitch_v6 0.078
+# cuts are spread to the pitch that the kit's sign-off wants. At a cut pitch of 78 nm the V6
+# arrays still broke that spacing 3,793 times at sign-off.
+set cut_pitch_v6 {0.340 0.080}
 set cut_pitch_v8 0.114
+
+# Port buffers
+# Every switching port gets a buffer of its own, in RVT like the constraints' port driver.
+set port_buffer BUFx2_ASAP7_75t_R
 
 # Placement and routing layers
 # Signals stay within M1 to M7 and leave M1 to the cell pins.
@@ -99,3 +129,46 @@ set tie_low_cell TIELOx1_ASAP7_75t_R
 # Scan
 set scan_chains_core 7
 set scan_chain_port 7
+
+# Clock tree
+# Clock wires are estimated on M5, which carries the trunks, rather than at the platform's
+# mean of 51 ohm/um. The three coarse gates stand beside the root at the die centre.
+set clock_gates {u_cg_front/u_cell u_cg_combiner/u_cell u_cg_decoder/u_cell}
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 60
+
+# Constant nets
+# Repair leaves a net alone that a tie cell holds constant, but sign-off checks its slew. A
+# buffer or inverter fed by a tie cell that drives more loads than this takes the x3 size.
+set constant_fanout_limit 16
+
+# Timing repair
+# The macros' inputs need about 50 ps of hold at every corner, which the repair meets from
+# the library. The margins cover the gap between estimated and extracted wires. Sign-off read
+# 334 ps of slew where the flow's estimate had kept under the 320 ps limit, so slew repair
+# keeps 10% of every limit in hand.
+set setup_margin 20
+set hold_margin 15
+set slew_margin 10
+
+# Routing
+# Global routing keeps a quarter of every signal layer's tracks for the detailed router, as
+# the platform does.
+set route_adjustment 0.25
+set rc_rules $platform_dir/rcx_patterns.rules
+
+# Routed timing fixes
+# A fix round runs only where the routed design misses setup or hold by more than these.
+set eco_setup_limit 0
+set eco_hold_limit 0
+
+# Fill
+# Plain fillers only, since decaps placed after routing can break spacing to the wires. Each
+# threshold flavour needs its own, because a filler takes the implant of its neighbours.
+set filler_cells {}
+foreach vt {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -14,11 +14,15 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Repair slew, load and fanout
-# scan_en is held at 0 by case analysis in the functional constraints, yet it reaches every
-# flip-flop and clock gate, so the case value is lifted while the repair buffers its net.
+# Buffer the ports, then repair slew, load and fanout
+# Sign-off wants a buffer between every switching port and the logic. scan_en and test_mode
+# are held by case analysis in the functional constraints, and a port under a case value gets
+# no buffer, so both values are lifted while the ports are buffered. scan_en also reaches every
+# flip-flop and clock gate, so it stays free while the repair buffers its net.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -buffer_cell $port_buffer
+set_case_analysis 0 [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 

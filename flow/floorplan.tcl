@@ -114,6 +114,45 @@ if {[dict size $banks] != 16 || [dict size $memories] != 3} {
   error "floorplan: found [dict size $banks] banks and [dict size $memories] decoder memories"
 }
 
+# Keep vertical tracks off the pin edges
+# The macro pins are 24 nm wide on M4, and the macro's own M4 supply stripes start 24 nm behind
+# them. Where an M3 or M5 track runs close to a pin edge, the router drops its vias there and
+# breaks spacing to the stripes or to the next pin (300 to 700 faults at each such bank column),
+# so each macro moves by the least amount that keeps every such track pin_track_outside clear of
+# the edge outside the macro and pin_track_inside clear inside it. Pins are on the west edge in
+# R0 and on the east edge in MY.
+set track_grids {}
+foreach layer $pin_track_layers {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  lassign [$grid getGridPatternX 0] origin count step
+  lappend track_grids $origin $step
+}
+proc clear_of_tracks {x width orient} {
+  global track_grids pin_track_outside pin_track_inside x0 x1
+  set x [ord::microns_to_dbu $x]
+  set width [ord::microns_to_dbu $width]
+  set outside [ord::microns_to_dbu $pin_track_outside]
+  set inside [ord::microns_to_dbu $pin_track_inside]
+  set low [ord::microns_to_dbu $x0]
+  set high [ord::microns_to_dbu $x1]
+  for {set shift 0} {$shift < 1000} {incr shift} {
+    foreach candidate [list [expr {$x - $shift}] [expr {$x + $shift}]] {
+      if {$candidate < $low || $candidate + $width > $high} continue
+      set clear 1
+      foreach {origin step} $track_grids {
+        if {$orient eq "MY"} {
+          set into [expr {($candidate + $width - $origin) % $step}]
+        } else {
+          set into [expr {($origin - $candidate) % $step}]
+        }
+        if {$into < $inside || $step - $into < $outside} { set clear 0 }
+      }
+      if {$clear} { return [ord::dbu_to_microns $candidate] }
+    }
+  }
+  error "floorplan: no place near $x keeps the tracks clear of the pins"
+}
+
 # Place the bank pairs
 # Hypotheses 0 to 3 take the north edge and 4 to 7 the south. Bank 2h is the west one of pair h.
 # place_macro moves each macro up to the next M4 track for its pins, so the north ones are
@@ -127,15 +166,15 @@ for {set pair 0} {$pair < 4} {incr pair} {
     set y [expr {$hypothesis < 4 ? $north_y - $bank_height : $south_y}]
     set west_bank [dict get $banks [expr {2 * $hypothesis}]]
     set east_bank [dict get $banks [expr {2 * $hypothesis + 1}]]
-    place_macro -macro_name [$west_bank getName] -location [list $west_x $y] -orientation MY
-    place_macro -macro_name [$east_bank getName] -location [list $east_x $y] -orientation R0
+    place_macro -macro_name [$west_bank getName] -location [list [clear_of_tracks $west_x $bank_width MY] $y] -orientation MY
+    place_macro -macro_name [$east_bank getName] -location [list [clear_of_tracks $east_x $bank_width R0] $y] -orientation R0
   }
 }
 
 # Place the decoder memories
 # All three face their pins west to the decoder: mem a in the north-east corner with mem c
 # under it, and mem b in the south-east corner.
-set memory_x [expr {$x1 - $ram_width}]
+set memory_x [clear_of_tracks [expr {$x1 - $ram_width}] $ram_width R0]
 place_macro -macro_name [[dict get $memories a] getName] -location [list $memory_x [expr {$north_y - $ram_height}]] -orientation R0
 place_macro -macro_name [[dict get $memories c] getName] -location [list $memory_x [expr {$north_y - $ram_height - 2 * $macro_keepout_y - $small_height}]] -orientation R0
 place_macro -macro_name [[dict get $memories b] getName] -location [list $memory_x $south_y] -orientation R0

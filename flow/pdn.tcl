@@ -8,17 +8,21 @@ set_voltage_domain -name Core -power VDD -ground VSS
 
 # Core grid
 # Rails on M1 and M2, a mesh on M5 and M6, and straps on M8 and M9 that are the block's supply pins.
+# M6 and M8 both run east-west, so M7 straps join them. Joined directly, M6 met M8 only where
+# a line of one net happened to lie under a strap of the same net (three straps in ten), and the
+# drop reached 3.2% in the north band on VDD and 2.5% in the south band on VSS.
 define_pdn_grid -name core -voltage_domains Core -pins {M8 M9} -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer setting} [list M5 $mesh_m5 M6 $mesh_m6 M8 $strap_m8 M9 $strap_m9] {
+foreach {layer setting} [list M5 $mesh_m5 M6 $mesh_m6 M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
   add_pdn_stripe -grid core -layer $layer -width [dict get $setting width] -spacing [dict get $setting spacing] \
     -pitch [dict get $setting pitch] -offset [dict get $setting offset]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $cut_pitch_v6
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_v6
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_v8
 
 # Macro grids

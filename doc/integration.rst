@@ -1,0 +1,154 @@
+PBCH decoder integration notes
+==============================
+
+The block is hardened flat as one hard macro, ``pbch_decoder``, on ASAP7. Its
+die is 187.164 by 144.450 um with a core of 185.004 by 142.290 um, and it
+holds 16 register file banks along the north and south edges and three decoder
+SRAMs in the east. This note tells you what the layout flow hands over, how
+the clock tree and routing are built, and what the next level must allow for.
+
+Building the views
+------------------
+
+You build the layout and the views from a clean checkout with::
+
+   make layout views picture THREADS=8
+
+``make layout`` runs every stage from synthesis to the merged GDS, each stage
+only when the content of its inputs has changed. On eight threads the stages
+after synthesis take about five minutes together. Tool versions and the tool
+behind each step are listed in ``tools/README.rst``.
+
+==========================================  ============================================
+file (under ``build/flow/``)                contents
+==========================================  ============================================
+``final/pbch_decoder.gds``                  layout with the kit's cells merged in; the
+                                            SRAM and register file macros stay empty
+                                            boxes, since the kit gives them no layout
+``final/pbch_decoder.def``                  final placement and routing, fill included
+``final/pbch_decoder.odb``                  final database
+``synth/pbch_decoder.v``                    synthesized netlist
+``views/pbch_decoder.lef``                  abstract, M1 to M9 blocked over the whole
+                                            die
+``views/pbch_decoder_CORNER.lib``           timing model, for slow, typical and fast
+``views/pbch_decoder_CORNER.spef``          extracted parasitics at that corner
+``views/pbch_decoder.v``                    final netlist, fill left out
+``views/pbch_decoder.sdc``                  functional constraints as the views were
+                                            timed
+``views/clock_CORNER.txt``                  clock pin slew, skew and latency at that
+                                            corner
+==========================================  ============================================
+
+Each timing model is written in a session that loads only its own corner.
+With several corners loaded, the fast model takes the slow corner's
+clock-to-output and hides hold misses at the next level. The models are
+timed from a copy of the functional constraints without
+``set_driving_cell``, because the model would otherwise count the port
+driver's delay into every arc. You add your own driver at the next level.
+
+Note that the macros have a typical view only, so every figure on a path
+through a macro is an estimate at the slow and fast corners.
+
+Pins and supplies
+-----------------
+
+Signal pins sit on M4 and M5. The LLR stream, ``clk``, ``rst_n``, the scan
+inputs, ``scan_en`` and ``test_mode`` are on the west edge, and the results,
+the register port, ``reg_clk``, ``reg_rst_n`` and the scan outputs are on the
+east edge. Signals route on M2 to M7, and M1 carries only cell pins and rails.
+
+The supply pins are the grid's M9 straps, 1.6 um wide at a pitch of 14.4 um
+and running north-south, with M8 straps of the same size under them running
+east-west. Connect the block from M9 or above. Below the straps the grid has
+M1 and M2 rails, an M5 and M6 mesh, and M7 straps that join M6 to M8. Each
+macro is fed from its own M4 stripes through M5 straps.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge and is buffered to a root near the die centre.
+The three coarse clock gates (``u_cg_front``, ``u_cg_combiner`` and
+``u_cg_decoder``) stand side by side at the centre, and the tree builder
+balances their branches against the free-running one. The tree is built of
+LVT buffers, and its wires are estimated on M5, where the trunks run.
+
+The macro clock pins are taken off the gated clocks before the tree is built,
+since on their own tree the macros were clocked far earlier or later than the
+flip-flops that feed them. Afterwards each pin gets a buffer fed from the
+parent net of the nearest leaf driver of its own gated clock, sized so that
+its arrival at the slow corner comes nearest to that leaf's flip-flops. A port
+clock that ends up driving registers directly gets a root buffer, so that
+``reg_clk`` (79 registers) always has a tree.
+
+The figures below are from sign-off, as the mean arrival at the registers.
+
+=========  =======  =========  =======
+clock      slow     typical    fast
+=========  =======  =========  =======
+clk        265 ps   193 ps     153 ps
+reg_clk    127 ps   92 ps      73 ps
+=========  =======  =========  =======
+
+Skew between registers on a path is 33 ps, and the largest clock pin slew at
+typical is 40 ps. The registers at the ports lie within 13 ps of the mean
+arrival of their clock.
+
+Margins
+-------
+
+==================================  ========  ===============================================
+setting                             value     reason
+==================================  ========  ===============================================
+tree skew limit                     30 ps     half of the 62.5 ps that port registers may lie
+                                              from their clock's mean arrival
+tree slew target                    60 ps     met at the slow corner, so typical stays near
+                                              40 ps against its 60 ps limit
+setup margin                        20 ps     kept for the change from estimated to
+                                              extracted wires
+hold margin                         15 ps     the same, and the macros' 50 ps hold is met
+                                              from their Liberty view
+slew margin                         10%       sign-off read 334 ps on a net that the
+                                              estimate had kept under 320 ps
+global routing adjustment           25%       the platform's value for M2 to M7
+macro pin track clearance           12, 15    nm outside and inside each pin edge
+==================================  ========  ===============================================
+
+Hold is repaired in both modes at the slow and fast corners together. The
+shift mode times ``clk`` and ``reg_clk`` as one, so its repair also pads the
+register port crossings, which the functional mode leaves out of hold. About
+2,500 hold buffers are added, most of them in the
+pin-side halos of the macros.
+
+The flow's own timing on extracted wires came within 2 ps of sign-off's on
+the final layout (83.3 against 81.3 ps of setup slack, 13.2 against 12.2 ps
+of hold slack), so ``build/flow/eco/reports`` can be trusted between sign-off
+runs.
+
+The macro positions along the edges are moved by up to a few nanometres so
+that no M3 or M5 track runs close to a macro pin edge. Where one did, the
+router dropped vias onto the pin that broke spacing to the macro's own M4
+supply stripes, and the route did not close.
+
+Routed timing fixes
+-------------------
+
+The eco stage times the routed database and changes it only where setup or
+hold misses. It then repairs slew, setup and hold, takes the wires off every
+net whose pins changed or moved, and routes those nets again. To time it with
+a sign-off run's own parasitics rather than the flow's extraction, you name
+that run's folder::
+
+   make layout ECO_PARASITICS=build/signoff/NAME/parasitics
+
+What the next level must allow for
+----------------------------------
+
+* The static drop limit of 2% per rail is shared between the levels, because
+  their drops add. Fed over all of its M9 straps, the block drops 0.81% on VDD
+  and 1.15% on VSS at its workload power of 43.8 mW (typical corner, with the
+  specification's estimate for each macro), so the level above has 1.19% and
+  0.85% left.
+* The block's clock latency is the one in the table above. Balance the top's
+  tree to it, and read hold from the fast model.
+* The abstract blocks M1 to M9 over the whole die, so the top routes no
+  signal across the block.

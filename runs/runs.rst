@@ -1,0 +1,28 @@
+Layout runs
+===========
+
+Each row is one build from synthesis to the stage named, on the same RTL.
+Setup and hold are at the slow and fast corners. Where a sign-off run judged
+the layout, its figures are given, since they count. Otherwise they are the
+flow's own, on wires extracted after detailed routing. Overflow is the global
+router's, after the 25% of each layer that it keeps for the detailed router,
+and area is that of the standard cells and macros. The records explain the
+runs that decided something.
+
+=====  ===================================  ==========  ==========  ======  ==========  ========  ======  ==========
+run    change                               reached     setup WNS   TNS     hold WNS    overflow  DRC     area (um2)
+=====  ===================================  ==========  ==========  ======  ==========  ========  ======  ==========
+1      first clock tree and routing         route       +120 ps     0       +14 ps      0         1,588   14,444
+2      M3 track 4 nm outside macro pins     route       +122 ps     0       +14 ps      0         2,835   14,436
+3      M5 track 8 nm outside macro pins     route       +46 ps      0       +13 ps      0         13      14,448
+4      M5 track 20 nm outside macro pins    route       +86 ps      0       +13 ps      0         336     14,411
+5      tracks 15 nm clear inside the pins   sign-off    +124 ps     0       -91 ps      0         3,799   14,432
+6      M7 straps, both modes, port buffers  route       +78 ps      0       +13 ps      0         22      14,465
+7      tracks 12 nm clear outside too       sign-off    +81 ps      0       +14 ps      0         0       14,490
+8      slew repair on the scan_en tree      sign-off    +81 ps      0       +12 ps      0         0       14,487
+=====  ===================================  ==========  ==========  ======  ==========  ========  ======  ==========
+
+Runs 1 to 5 are recorded in ``route_macro_pins.rst``, and runs 5, 7 and 8 in
+``signoff_first_layout.rst``. The DRC figure of run 5 is sign-off's count on
+its deck (V6 spacing and M7 width in the power grid); the router itself left
+no marker there. Run 6 stopped at 22 router markers and was not judged.
