@@ -31,13 +31,13 @@ flow_source $platform/setRC.tcl
 # Bar cells that layout or scan can't take
 # Every flip-flop must have a scan twin with the same QN output, so DFFHQx4 and the falling-edge
 # flops are barred. The small xp cells crowd the pins on M1 and are barred as in the platform.
-set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFL* DHL* DLL* SDF* ICG*}
+set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFL* DHL* DLL* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx*DC*}
 set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H}
 
-# Infer no clock gates
-# gatesyn ties the test enable of the gates that it infers low, and every gate must take scan_en,
-# so only the three gates of the RTL stay.
-set_clock_gating -off
+# Infer clock gates on enable registers
+# gatesyn ties the test enable of the gates that it infers low; the floorplan stage connects each
+# of them to scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
 # Keep registers and names for the sign-off comparison and the A1 patch
 set_flatten_separator /
