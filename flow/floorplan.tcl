@@ -225,6 +225,33 @@ foreach inst $flops {
   [$twin findITerm SE] connect $scan_enable
 }
 puts "floorplan: [llength $flops] flip-flops swapped for scan flip-flops"
+
+# Give every inferred clock gate scan_en as its test enable
+# Synthesis ties the test pin of the gates it infers to a constant, which would stop their
+# registers during shift.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_pin [$inst findITerm SE]
+  if {[$test_pin getNet] eq $scan_enable} continue
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr gates
+}
+puts "floorplan: $gates inferred clock gates given scan_en"
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match TIE* $master]} continue
+  set output [lindex [$inst getITerms] 0]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  set net [$output getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+    puts "floorplan: removing unloaded [$inst getName]"
+    odb::dbInst_destroy $inst
+  }
+}
 read_sdc $sdc_file
 
 # Keep the A1 hook nets as synthesis left them

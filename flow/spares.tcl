@@ -76,15 +76,21 @@ while {1} {
 }
 puts [format "spares: %d clusters of %.2f um2 for %.1f um2 of cells, pitch %.2f um" [llength $points] $cluster_area $cell_area $pitch]
 
-# Find the clock of every flip-flop in the core clock domain
-# Spare flops join the leaf net of the nearest such flop. Those beside the register block
-# take the free-running clock, where the A1 status flags will live.
+# Find the clock of every flip-flop on a trunk
+# Spare flops join the trunk net of the nearest flop on the free-running clock or behind one of
+# the three coarse gates, never a leaf behind an inferred gate, whose enable a respin could not
+# use. Those beside the register block take the free-running clock, where the A1 status flags
+# will live.
+set trunk_nets [list [$block findNet clk]]
+foreach gate {u_cg_front/u_cell u_cg_combiner/u_cell u_cg_decoder/u_cell} {
+  lappend trunk_nets [[[$block findInst $gate] findITerm GCLK] getNet]
+}
 set flops {}
 set regs_box {1e9 1e9 -1e9 -1e9}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set clock_net [[$inst findITerm CLK] getNet]
-  if {[$clock_net getName] eq "reg_clk"} continue
+  if {$clock_net ni $trunk_nets} continue
   lassign [$inst getLocation] x y
   set x [ord::dbu_to_microns $x]
   set y [ord::dbu_to_microns $y]
