@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+"""Broken inputs for the checks"""
+
+import re
+import sys
+
+
+def read(path):
+    with open(path) as file:
+        return file.read()
+
+
+def write(path, text):
+    with open(path, "w") as file:
+        file.write(text)
+    print(f"bad input: wrote {path}")
+
+
+def cell_text(netlist, pattern):
+    """Start and end of the first instance whose name matches pattern."""
+    match = re.search(r"^ \w+ \\?" + pattern + r"[^ ]* +\(", netlist, re.MULTILINE)
+    if not match:
+        sys.exit(f"bad input: no instance matches {pattern}")
+    return match.start(), netlist.index(";", match.start())
+
+
+def reset_flop(netlist_path, out_path):
+    """Feed the reg_ack flip-flop from its own output, so that it never takes its reset value."""
+    netlist = read(netlist_path)
+    start, end = cell_text(netlist, r"u_regs_u_port_reg_ack")
+    cell = netlist[start:end]
+    output = re.search(r"\.QN\(([^)]*)\)", cell).group(1)
+    write(out_path, netlist[:start] + re.sub(r"\.D\([^)]*\)", f".D({output})", cell) + netlist[end:])
+
+
+def scan_cut(netlist_path, out_path):
+    """Tie the scan input of one stitched flip-flop low, which cuts its chain."""
+    netlist = read(netlist_path)
+    stitched = [match for match in re.finditer(r"\.SI\(([^)]+)\)", netlist) if not match.group(1).startswith("scan_in")]
+    if len(stitched) < 5000:
+        sys.exit("bad input: too few stitched scan inputs")
+    cut = stitched[4000]
+    print(f"bad input: scan input on {cut.group(1)} tied low")
+    write(out_path, netlist[:cut.start()] + ".SI(1'b0)" + netlist[cut.end():])
+
+
+def short_core(def_path, out_path):
+    """Drop the rows of the top 15% of the core, so the same cells fill a smaller core."""
+    text = read(def_path)
+    rows = [(int(match.group(1)), match) for match in re.finditer(r"^ROW \S+ \S+ \d+ (\d+) .*;\n", text, re.MULTILINE)]
+    heights = sorted({y for y, _ in rows})
+    cut = heights[int(len(heights) * 0.85)]
+    kept = [match for y, match in rows if y >= cut]
+    print(f"bad input: {len(kept)} rows at y >= {cut} dropped")
+    for match in reversed(kept):
+        text = text[:match.start()] + text[match.end():]
+    write(out_path, text)
+
+
+def more_slvt(def_path, out_path):
+    """Move every INVx1, AO32x1 and OAI22x1 cell to its SLVT twin, about a third of the cells."""
+    text = read(def_path)
+    text, count = re.subn(r"\b(INVx1|AO32x1|OAI22x1)_ASAP7_75t_(R|L)\b", r"\1_ASAP7_75t_SL", text)
+    print(f"bad input: {count} cells moved to SLVT")
+    write(out_path, text)
+
+
+def drop_spares(def_path, out_path, pattern):
+    """Remove spare cells whose names match pattern, with their net connections."""
+    text = read(def_path)
+    names = sorted(set(re.findall(r"^\s*- (" + pattern + r") \S+", text, re.MULTILINE)))
+    if not names:
+        sys.exit(f"bad input: no component matches {pattern}")
+    for name in names:
+        text = re.sub(r"^\s*- " + re.escape(name) + r" .*?;\n", "", text, flags=re.MULTILINE | re.DOTALL)
+        text = re.sub(r" \( " + re.escape(name) + r" \S+ \)", "", text)
+    print(f"bad input: removed {', '.join(names)}")
+    write(out_path, text)
+
+
+def early_clock(def_path, out_path):
+    """Take one result register's clock pin off its leaf and onto the clock root net."""
+    text = read(def_path)
+    pin = r"( u_results\/head\[0\]$_SDFFE_PP0P_ CLK )"
+    if pin not in text:
+        sys.exit("bad input: the result register's clock pin is not in the DEF")
+    text = text.replace(" " + pin, "", 1)
+    root = re.search(r"^\s*- clk \( PIN clk \)", text, re.MULTILINE)
+    if not root:
+        sys.exit("bad input: no net clk")
+    text = text[:root.end()] + " " + pin + text[root.end():]
+    print("bad input: u_results/head[0] clocked from the root net clk")
+    write(out_path, text)
+
+
+def toggling_idle(saif_path, out_path):
+    """Make every net of the idle activity toggle once a clk period."""
+    text = read(saif_path)
+    duration = int(re.search(r"\(DURATION (\d+)\)", text).group(1))
+    toggles = duration // 1250
+    half = duration // 2
+    text = re.sub(r"\(T0 \d+\) \(T1 \d+\)", f"(T0 {half}) (T1 {duration - half})", text)
+    text = re.sub(r"\(TC \d+\)", f"(TC {toggles})", text)
+    print(f"bad input: every net toggles {toggles} times in {duration} ps")
+    write(out_path, text)
+
+
+def main():
+    makers = {
+        "reset": reset_flop,
+        "scan": scan_cut,
+        "utilization": short_core,
+        "slvt": more_slvt,
+        "spare-cluster": lambda source, out: drop_spares(source, out, r"spare_60_\w+"),
+        "spare-inverter": lambda source, out: drop_spares(source, out, r"spare_60_inv_b"),
+        "clock": early_clock,
+        "idle": toggling_idle,
+    }
+    if len(sys.argv) != 4 or sys.argv[1] not in makers:
+        sys.exit(f"usage: bad_inputs.py {'|'.join(makers)} SOURCE OUT")
+    makers[sys.argv[1]](sys.argv[2], sys.argv[3])
+
+
+if __name__ == "__main__":
+    main()
