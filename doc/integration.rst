@@ -2,7 +2,7 @@ PBCH decoder integration notes
 ==============================
 
 The block is hardened flat as one hard macro, ``pbch_decoder``, on ASAP7. Its
-die is 187.164 by 144.450 um with a core of 185.004 by 142.290 um, and it
+die is 182.952 by 141.210 um with a core of 180.792 by 139.050 um, and it
 holds 16 register file banks along the north and south edges and three decoder
 SRAMs in the east. This note tells you what the layout flow hands over, how
 the clock tree and routing are built, and what the next level must allow for.
@@ -85,13 +85,14 @@ The figures below are from sign-off, as the mean arrival at the registers.
 =========  =======  =========  =======
 clock      slow     typical    fast
 =========  =======  =========  =======
-clk        265 ps   193 ps     153 ps
-reg_clk    127 ps   92 ps      73 ps
+clk        296 ps   217 ps     173 ps
+reg_clk    157 ps   116 ps     92 ps
 =========  =======  =========  =======
 
-Skew between registers on a path is 33 ps, and the largest clock pin slew at
-typical is 40 ps. The registers at the ports lie within 13 ps of the mean
-arrival of their clock.
+Skew between registers on a path is 37 ps, and the largest clock pin slew at
+typical is 41 ps. The registers at the ports lie within 8 ps of the mean
+arrival of their clock. These figures are from the sign-off run of
+``runs/signoff_gated_layout.rst``.
 
 Margins
 -------
@@ -115,12 +116,12 @@ macro pin track clearance           12, 15    nm outside and inside each pin edg
 
 Hold is repaired in both modes at the slow and fast corners together. The
 shift mode times ``clk`` and ``reg_clk`` as one, so its repair also pads the
-register port crossings, which the functional mode leaves out of hold. About
-2,500 hold buffers are added, most of them in the
+register port crossings, which the functional mode leaves out of hold. In run 8 about
+2,500 hold buffers were added, most of them in the
 pin-side halos of the macros.
 
 The flow's own timing on extracted wires came within 2 ps of sign-off's on
-the final layout (83.3 against 81.3 ps of setup slack, 13.2 against 12.2 ps
+the layout of run 8 in ``runs/runs.rst`` (83.3 against 81.3 ps of setup slack, 13.2 against 12.2 ps
 of hold slack), so ``build/flow/eco/reports`` can be trusted between sign-off
 runs.
 
@@ -144,10 +145,10 @@ What the next level must allow for
 ----------------------------------
 
 * The static drop limit of 2% per rail is shared between the levels, because
-  their drops add. Fed over all of its M9 straps, the block drops 0.81% on VDD
-  and 1.15% on VSS at its workload power of 43.8 mW (typical corner, with the
-  specification's estimate for each macro), so the level above has 1.19% and
-  0.85% left.
+  their drops add. Fed over all of its M9 straps, the block drops 0.94% on VDD
+  and 0.82% on VSS at its workload power of 39.3 mW (typical corner, with the
+  specification's estimate for each macro), so the level above has 1.06% and
+  1.18% left.
 * The block's clock latency is the one in the table above. Balance the top's
   tree to it, and read hold from the fast model.
 * The abstract blocks M1 to M9 over the whole die, so the top routes no

@@ -218,14 +218,14 @@ g(alpha_i, alpha_{i+n/2}, beta_left_i), for i = 0 to n/2 - 1. The node then
 returns (beta_left XOR beta_right, beta_right). Leaves are visited in order 0
 to 511.
 
-* f(a, b) = min(|a|, |b|), negated when exactly one of a and b is negative.
+* f(a, b) = min(abs(a), abs(b)), negated when exactly one of a and b is negative.
 * g(a, b, u) = b + a when u = 0 and b - a when u = 1, saturated to +-127.
 
 Leaves and metrics
 ~~~~~~~~~~~~~~~~~~
 
 At a leaf with LLR lambda, the hard decision is 0 when lambda >= 0 and 1
-otherwise. Choosing bit value v costs |lambda| when v differs from the hard
+otherwise. Choosing bit value v costs abs(lambda) when v differs from the hard
 decision and nothing otherwise. A candidate agrees when its bit value equals
 the hard decision.
 
@@ -283,14 +283,14 @@ Memories and schedule
 The LLRs of nodes of size 512, 256, 128 and 64 sit in SRAM, the smaller ones
 in flip-flops.
 
-=================  ==============  ======================================
-macro              master          contents
-=================  ==============  ======================================
-``u_llr_mem_b``    fakeram_256x64  words 0 to 63: channel LLRs (shared);
-                                   words 64 to 127: size-64 nodes, 8 a path
-``u_llr_mem_a``    fakeram_256x64  size-256 nodes, 32 words a path
-``u_llr_mem_c``    fakeram7_128x64 size-128 nodes, 16 words a path
-=================  ==============  ======================================
+=================  ================  ======================================
+macro              master            contents
+=================  ================  ======================================
+``u_llr_mem_b``    fakeram_256x64    words 0 to 63: channel LLRs (shared);
+                                     words 64 to 127: size-64 nodes, 8 a path
+``u_llr_mem_a``    fakeram_256x64    size-256 nodes, 32 words a path
+``u_llr_mem_c``    fakeram7_128x64   size-128 nodes, 16 words a path
+=================  ================  ======================================
 
 Word w of a node of size n holds LLRs 4w to 4w + 3 in lanes 0 to 3 and
 LLRs 4w + n/2 to 4w + n/2 + 3 in lanes 4 to 7, so one read gives four (f or g)
@@ -427,9 +427,28 @@ Data flows west to east.
 
 Each pair holds the two banks of one hypothesis, flush with the core edge. The
 west bank is mirrored so that both pin edges face a shared channel of at least
-14 um plus halos. The decoder SRAMs face their pins to the LLR update units.
-The sizes follow in the floorplan section of the implementation notes once
-the first synthesis has been counted.
+14 um plus halos. The decoder SRAMs face their pins west, to the LLR update
+units. ``u_llr_mem_c`` sits below ``u_llr_mem_a`` in the north-east corner,
+because side by side the two would need a 195 um north edge.
+
+The core is derived from the synthesized netlist by the floorplan stage.
+
+============================================  ================
+item                                          value
+============================================  ================
+standard cells, counted at their scan twins   about 6,880 um2
+macros (16 x 280.9, 2 x 702.2, 1 x 361.2)     6,260 um2
+taps and end caps                             about 250 um2
+utilization at first placement                52%
+core (aspect 1.30)                            180.8 x 139.1 um
+============================================  ================
+
+Spare clusters hold a NAND2, a NOR2, an XOR2, an AO22 with an inverter (the
+kit has no MUX2), two more inverters and two scan flops, 1.37 um2 in all. At 2%
+of about 6,880 um2 of cells, 109 clusters on a grid of 12.2 um pitch give
+2.2%, under the 20 um limit. Their flops join the free-running clock or a
+coarse-gated trunk, and those beside the register block take the free-running
+clock, where the A1 status flags will live.
 
 Timing
 ------
