@@ -55,9 +55,9 @@ covers it. A row whose cover is still open says so.
      - Gate enables ORed with the synchronized reset. ``scan_en`` on every
        gate's test enable. The decoder load keeps the combiner trunk on.
        ``llr_ready`` and ``res_valid`` gated with the reset.
-     - four-state reset simulation, gate-level simulation from random starts
-       (sign-off gatesim), scan shift simulation through every chain (open
-       until the chains are stitched)
+     - ``make check-reset`` (four-state, RTL and netlist),
+       ``make check-scan-shift`` (every chain), sign-off gatesim from random
+       starts; testbench run ``test=core_reset``
    * - R6
      - A missed SSB made the next one combine with wrong masks. A ninth SSB
        wrapped to period 0 and overwrote. A first SSB cut at beat 40 left
@@ -82,7 +82,8 @@ covers it. A row whose cover is still open says so.
      - Kept per-context clip set pulses and clear strobes, four reserved
        status bits, spare flops near the register block on free-running
        leaves, set wins over clear.
-     - A1 record, open until the respin
+     - A1 record, open until the respin; the kept nets are in A0 and were
+       kept through sign-off's equivalence
    * - R9
      - Two eight-input sorts and a cut missed the two cycles at SS by 921 ps
        in RVT.
@@ -95,17 +96,20 @@ covers it. A row whose cover is still open says so.
        52%.
      - moderate
      - Core derived from the first synthesis.
-     - floorplan check at first placement (utilization)
+     - ``make check-utilization`` (52.7% at first placement) and
+       ``flow/check_floorplan.tcl`` in CI
    * - R11
      - 12 um pair channels left rows under the 14 um minimum.
      - minor
      - Channels of at least 14 um plus halos.
-     - floorplan check (rows beside macros) and sign-off placement taps
+     - ``flow/check_floorplan.tcl`` in CI (rows beside macros) and sign-off
+       placement (taps)
    * - R12
      - A 20 um spare grid gave 0.6% of cell area.
      - minor
      - Pitch derived from 2% of cell area, about 11 um.
-     - spare-cell check (area share and largest spacing), open
+     - ``make check-spares``: spacing 12.7 um passes, area share 1.83%
+       misses (listed in ``signoff/pending``)
 
 Review of the changed architecture
 ----------------------------------
