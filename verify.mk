@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: model-test cases bench function early ci
+.PHONY: model-test cases bench function early ci signoff
 
 # Check the model against its own references
 model-test:
@@ -28,3 +28,8 @@ early: ci-flow
 
 # Everything CI runs on a landing
 ci: model-test function early
+
+# Every stage from the sources to GDS and the views, then sign-off and the own checks
+signoff: layout views
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(THREADS)
+	$(MAKE) checks
