@@ -58,10 +58,17 @@ def short_core(def_path, out_path):
 
 
 def more_slvt(def_path, out_path):
-    """Move every INVx1, AO32x1 and OAI22x1 cell to its SLVT twin, about a third of the cells."""
+    """Move every second RVT or LVT cell to its SLVT twin, which takes the share to about half."""
     text = read(def_path)
-    text, count = re.subn(r"\b(INVx1|AO32x1|OAI22x1)_ASAP7_75t_(R|L)\b", r"\1_ASAP7_75t_SL", text)
-    print(f"bad input: {count} cells moved to SLVT")
+    count = 0
+
+    def swap(match):
+        nonlocal count
+        count += 1
+        return match.group(0) if count % 2 else f"{match.group(1)}_ASAP7_75t_SL"
+
+    text = re.sub(r"\b((?!TAPCELL|FILLER|DECAP)\w+)_ASAP7_75t_(R|L)\b", swap, text)
+    print(f"bad input: {count // 2} cells moved to SLVT")
     write(out_path, text)
 
 
