@@ -5,8 +5,8 @@ This is the whole sign-off run of the layout built with inferred clock gates
 and spare flops on trunks (``clock_gating.rst``), on the files of commit
 7364a30. It ran from a second checkout of that commit with its own build
 folder, so its ``lock`` check found no locked folder beside the checkout and
-printed N/A. The CI run of the same commit, and every ``--only`` run from the
-project's own checkout, passed ``lock``. It took 39 minutes on eight jobs.
+printed N/A, as did the CI run of a fresh clone of the same commit. The
+``--only`` runs from the project's own checkout passed ``lock``. It took 39 minutes on eight jobs.
 
 ::
 
