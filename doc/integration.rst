@@ -74,10 +74,13 @@ LVT buffers, and its wires are estimated on M5, where the trunks run.
 
 The macro clock pins are taken off the gated clocks before the tree is built,
 since on their own tree the macros were clocked far earlier or later than the
-flip-flops that feed them. Afterwards each pin gets a buffer fed from the
-parent net of the nearest leaf driver of its own gated clock, sized so that
-its arrival at the slow corner comes nearest to that leaf's flip-flops. A port
-clock that ends up driving registers directly gets a root buffer, so that
+flip-flops that feed them. Afterwards each pin gets a buffer of its own. It is
+fed from the parent net of the nearest tree buffer that clocks registers of
+the same coarse gate directly, or from the net one level above, whichever
+brings its arrival at the slow corner nearer to those registers, and it takes
+the size that does the same. The search never passes an inferred clock gate,
+so a macro never hangs behind a register group's own enable. A port clock
+that ends up driving registers directly gets a root buffer, so that
 ``reg_clk`` (79 registers) always has a tree.
 
 The figures below are from sign-off, as the mean arrival at the registers.
@@ -85,14 +88,14 @@ The figures below are from sign-off, as the mean arrival at the registers.
 =========  =======  =========  =======
 clock      slow     typical    fast
 =========  =======  =========  =======
-clk        296 ps   217 ps     173 ps
-reg_clk    157 ps   116 ps     92 ps
+clk        297 ps   218 ps     173 ps
+reg_clk    160 ps   117 ps     94 ps
 =========  =======  =========  =======
 
-Skew between registers on a path is 37 ps, and the largest clock pin slew at
-typical is 41 ps. The registers at the ports lie within 8 ps of the mean
-arrival of their clock. These figures are from the sign-off run of
-``runs/signoff_gated_layout.rst``.
+Skew between registers on a path is 33 ps, and the largest clock pin slew at
+typical is 40 ps. The registers at the ports lie within 7 ps of the mean
+arrival of their clock. These figures are from the whole sign-off run of
+``runs/macro_clock_feed.rst``.
 
 Margins
 -------
@@ -116,14 +119,14 @@ macro pin track clearance           12, 15    nm outside and inside each pin edg
 
 Hold is repaired in both modes at the slow and fast corners together. The
 shift mode times ``clk`` and ``reg_clk`` as one, so its repair also pads the
-register port crossings, which the functional mode leaves out of hold. In run 8 about
-2,500 hold buffers were added, most of them in the
-pin-side halos of the macros.
+register port crossings, which the functional mode leaves out of hold. About
+5,700 hold buffers are added. About 3,300 of them sit on scan paths, and the
+rest before macro inputs and register data pins.
 
 The flow's own timing on extracted wires came within 2 ps of sign-off's on
-the layout of run 8 in ``runs/runs.rst`` (83.3 against 81.3 ps of setup slack, 13.2 against 12.2 ps
-of hold slack), so ``build/flow/eco/reports`` can be trusted between sign-off
-runs.
+the layout of run 11 in ``runs/runs.rst`` (93.9 against 95.4 ps of setup
+slack, 8.8 against 6.8 ps of hold slack), so ``build/flow/eco/reports`` can be
+trusted between sign-off runs.
 
 The macro positions along the edges are moved by up to a few nanometres so
 that no M3 or M5 track runs close to a macro pin edge. Where one did, the

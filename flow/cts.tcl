@@ -81,6 +81,8 @@ foreach clock_port {clk reg_clk} {
 }
 
 # Find the leaf drivers below each gated clock
+# A leaf driver is a tree buffer that clocks registers directly. The search stops at the
+# inferred clock gates, so that a macro never hangs behind a register group's own enable.
 proc leaf_drivers {net} {
   set leaves {}
   set pending [list $net]
@@ -96,7 +98,7 @@ proc leaf_drivers {net} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
         }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
         set leaf 1
       }
     }
@@ -107,8 +109,7 @@ proc leaf_drivers {net} {
 
 # Hang each macro clock pin on the register tree
 # A buffer fed from the parent net of the nearest leaf driver takes each pin, so that the
-# macro sees the latency of the flip-flops around it. Its size is the one whose arrival at
-# the slow corner comes nearest to that of the leaf's own flip-flops.
+# macro sees the latency of the flip-flops around it.
 set hung {}
 set index 0
 dict for {macro pins} $macro_clocks {
@@ -130,7 +131,9 @@ dict for {macro pins} $macro_clocks {
     set parent [[$nearest findITerm A] getNet]
     set sink ""
     foreach leaf_load [[[$nearest findITerm Y] getNet] getITerms] {
-      if {[[$leaf_load getMTerm] getName] eq "CLK"} { set sink [$leaf_load getInst] }
+      if {[[$leaf_load getMTerm] getName] eq "CLK" && ![string match ICG* [[[$leaf_load getInst] getMaster] getName]]} {
+        set sink [$leaf_load getInst]
+      }
     }
     set buffer [odb::dbInst_create $block [$nearest getMaster] macro_clock_buffer_$index]
     set clock_net [odb::dbNet_create $block macro_clock_$index]
@@ -140,29 +143,54 @@ dict for {macro pins} $macro_clocks {
     $iterm connect $clock_net
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    lappend hung [list $buffer $iterm [$sink getName]/CLK]
+    lappend hung [list $buffer $iterm [$sink getName]/CLK $parent]
     incr index
   }
 }
 global_connect
 detailed_placement
-estimate_parasitics -placement
-foreach entry $hung {
-  lassign $entry buffer iterm sink_pin
-  set name [$buffer getName]
-  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  set target [get_property [get_pins $sink_pin] arrival_max_rise]
-  set chosen ""
-  set best 1e18
-  foreach master $clock_buffers {
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
-    set offset [expr {abs([get_property [get_pins $pin_name] arrival_max_rise] - $target)}]
-    if {$offset < $best} {
-      set best $offset
-      set chosen $master
+
+# Size the macro clock buffers
+# Each buffer is tried on its parent net and, where a tree buffer drives that, on the net one
+# level up, in every clock buffer size. It keeps the feed and size whose arrival at the slow
+# corner comes nearest to that of the leaf's own flip-flops. From the parent alone the banks
+# at the far corners were clocked up to 30 ps after their flip-flops.
+set choices [dict create]
+foreach level {parent above} {
+  set tried {}
+  foreach entry $hung {
+    lassign $entry buffer iterm sink_pin parent
+    set feed $parent
+    if {$level eq "above"} {
+      set driver [[$parent getFirstOutput] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} continue
+      set feed [[$driver findITerm A] getNet]
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    lappend tried $entry
+  }
+  estimate_parasitics -placement
+  foreach entry $tried {
+    lassign $entry buffer iterm sink_pin parent
+    set name [$buffer getName]
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set target [get_property [get_pins $sink_pin] arrival_max_rise]
+    foreach master $clock_buffers {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      set offset [expr {abs([get_property [get_pins $pin_name] arrival_max_rise] - $target)}]
+      if {![dict exists $choices $name] || $offset < [lindex [dict get $choices $name] 0]} {
+        dict set choices $name [list $offset $master [[$buffer findITerm A] getNet]]
+      }
     }
   }
-  replace_cell [get_cells $name] [lindex [get_lib_cells */$chosen] 0]
+}
+foreach entry $hung {
+  lassign $entry buffer iterm sink_pin parent
+  lassign [dict get $choices [$buffer getName]] offset master feed
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $feed
+  replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */$master] 0]
 }
 detailed_placement
 puts "cts: [llength $hung] macro clock pins hung on the register tree"

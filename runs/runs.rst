@@ -22,11 +22,13 @@ run    change                               reached     setup WNS   TNS     hold
 8      slew repair on the scan_en tree      sign-off    +81 ps      0       +12 ps      0         0       14,487
 9      inferred clock gates                 route       +88 ps      0       +13 ps      0         0       not kept
 10     spare flops on trunks only           sign-off    +96 ps      0       +5 ps       0         0       14,155
+11     macro clocks fed one level up        sign-off    +95 ps      0       +7 ps       0         0       14,248
 =====  ===================================  ==========  ==========  ======  ==========  ========  ======  ==========
 
 Runs 1 to 5 are recorded in ``route_macro_pins.rst``, runs 5, 7 and 8 in
 ``signoff_first_layout.rst``, runs 9 and 10 in ``clock_gating.rst`` and
-``signoff_gated_layout.rst``. Before them, the trial netlist was taken to
-detailed placement only (``placement_trial.rst``). The DRC figure of run 5 is sign-off's count on
-its deck (V6 spacing and M7 width in the power grid); the router itself left
-no marker there. Run 6 stopped at 22 router markers and was not judged.
+``signoff_gated_layout.rst``, and run 11 in ``macro_clock_feed.rst``. Before
+them, the trial netlist was taken to detailed placement only
+(``placement_trial.rst``). The DRC figure of run 5 is sign-off's count on its
+deck (V6 spacing and M7 width in the power grid); the router itself left no
+marker there. Run 6 stopped at 22 router markers and was not judged.
