@@ -11,9 +11,9 @@ Ports
 port                   dir    width  clock      meaning
 =====================  =====  =====  =========  ==================================================
 ``clk``                in     1                 core clock, 800 MHz
-``rst_n``              in     1                 core reset, active low, asynchronous assert
+``rst_n``              in     1                 core reset, active low, at least 4 clk cycles
 ``reg_clk``            in     1                 register port clock, 100 MHz, asynchronous to clk
-``reg_rst_n``          in     1                 register port reset, active low
+``reg_rst_n``          in     1                 register port reset, active low, at least 4 reg_clk cycles
 ``llr_valid``          in     1      clk        a beat is offered
 ``llr_ready``          out    1      clk        the block takes the beat this cycle
 ``llr_data``           in     64     clk        eight LLRs, lane k in bits 8k+7:8k, lane 0 first
@@ -70,6 +70,9 @@ with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and hold them until
 value (0 for STATUS and COMMAND). You then drop ``reg_req``, and the block drops ``reg_ack``.
 A new request may start once ``reg_ack`` is low. Every access completes,
 including one to an unmapped address, which reads 0 and ignores writes.
+When ``reg_rst_n`` asserts, you must drop any request that is outstanding.
+After the reset the port takes a request only once it has seen ``reg_req``
+low, so a request held high through the reset is never served.
 Registers are 32 bits at addresses that are multiples of 4. The low two
 address bits are ignored.
 
@@ -116,11 +119,18 @@ bits     name                access  set by
 19:16    cut_short(c)        W1C     SSB cut short by a new llr_first
 23:20    clipped(c)          RO      an accumulate clipped in the context's last
                                      SSB; cleared at each SSB start of c
-27:24    reserved            RO      read 0; held for the A1 saturation flags
+27:24    saturated(c)        W1C     A1 only: an accumulate of context c clipped
+                                     since the flag was last cleared. A0 reads 0
 =======  ==================  ======  ===========================================
 
 Other bits read 0. Writing 1 to a W1C bit clears it. A set and a clear of one
 bit in the same cycle leave it set.
+
+The saturation flags are the metal respin's (A1). Unlike clipped(c), which
+describes the last SSB, saturated(c) is sticky: it stays set across SSBs and
+starts until firmware clears it or the core is reset. In A1 the decoder's
+survivor selection also breaks metric ties toward the candidate that agrees
+with its leaf LLR's sign (see the specification, survivor selection).
 
 Commands
 ~~~~~~~~
@@ -149,8 +159,12 @@ DECODE while an SSB of that context streams       accepted; the first load waits
 START during an SSB (any context)                 held until the SSB ends, then run; beats
                                                   wait while it runs (llr_ready low)
 START while the decoder loads that context        held until the load ends
-START of a context being decoded                  runs between loads; later hypotheses read
-                                                  cleared words
+START of the context that the decoder serves      waits, with clear_busy set, until the last
+                                                  hypothesis of the command is loaded; every
+                                                  result is of the cell combined when DECODE
+                                                  was written. The stream is not held, so an
+                                                  SSB of that context meanwhile meets its old
+                                                  state
 DECODE while decoder_busy                         dropped, decode_rejected set
 START and DECODE in one write                     neither runs, command_error set
 START while a start is pending                    the write waits (no acknowledge) until the
@@ -179,5 +193,8 @@ core reset during a register handshake            the handshake completes. An ac
 register-port reset during a handshake            a request not yet in the core is dropped; one
                                                   in the core completes there without an
                                                   acknowledge at the port
+reg_req still high when the register-port reset   ignored until reg_req has been low; the
+ends                                              access is neither repeated nor acknowledged
+decode of a context whose channel LLRs are all 0  runs; every result has res_crc_ok = 0
 access in the first cycle after either reset      served normally
 ================================================  ==============================================

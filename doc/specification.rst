@@ -196,6 +196,16 @@ A start command clears the context's 64 words in all eight of its banks. The
 combiner runs it only between SSBs and holds ``llr_ready`` low for the 64
 cycles of the clear. Every SSB, the first included, then adds.
 
+A start of the context that the decoder's command is for waits until the last
+hypothesis of that command has been loaded, so that every result of a DECODE
+comes from the LLRs and the scrambling bits of the cell that was combined when
+the command was written. The decoder takes the scrambling bits of each
+hypothesis with its load. While the start waits, ``STATUS.clear_busy`` stays
+set and the stream is not held for it, so an SSB of that context that arrives
+meanwhile is judged by the context's old state (an SSB of another cell is
+dropped as a mismatch). Firmware must therefore wait for ``clear_busy`` to fall
+before it sends the new cell's SSBs into the context.
+
 A decoder load reads the 64 words of one hypothesis in the order 0, 32, 1,
 33, ... 31, 63, one a cycle. It runs only between SSBs and holds
 ``llr_ready`` low while it runs, so a load always sees whole periods.
@@ -273,7 +283,10 @@ After leaf 511, the active paths are ordered by (metric, slot index). Each
 path's message is c_{Pi(k)} = decision of information bit k. The first path
 in that order whose 56-bit message has a zero CRC24C remainder is chosen, with
 ``crc_ok`` set. When none passes, the first path is chosen with ``crc_ok``
-clear. The result carries its bits c_0 to c_31 (the scrambled, interleaved
+clear. When all 512 channel LLRs of the hypothesis are 0, ``crc_ok`` is clear
+whatever the CRC gives, and the choice of path is unchanged. Such a channel
+comes from a context with no SSB since its start or from blanked SSBs, and its
+all-zero path passes CRC24C because the CRC has no initial value. The result carries its bits c_0 to c_31 (the scrambled, interleaved
 payload), the 32 scrambling bits s_i for v = h mod 4 (zero at unscrambled
 positions), the context, the hypothesis and its metric.
 
@@ -347,12 +360,9 @@ ports.
 Firmware notes
 ~~~~~~~~~~~~~~
 
-A context with no SSB since its start holds all-zero LLRs. Because CRC24C has
-no initial value, the all-zero message passes, and exactly one hypothesis of
-such a context (the one whose known bits are all 0 after scrambling) decodes
-with ``crc_ok`` set and metric 0. Firmware must decode only captured
-contexts (CTX_STATE bit 16). A decode of a context that has never captured
-a cell returns results whose payload has no meaning.
+A context with no SSB since its start holds all-zero LLRs, and its results
+have ``crc_ok`` clear. Firmware should decode only captured contexts
+(CTX_STATE bit 16), because such results carry no information.
 
 Bank contents survive a core reset but the context state does not, so
 firmware must start every context after a core reset before streaming SSBs
@@ -378,25 +388,43 @@ of the combiner with its banks, and of the decoder with its SRAMs. The
 register block, the result queue, the input capture register and control stay
 on the free-running trunk.
 
-Each reset asserts asynchronously and releases through a two-stage reset
-synchronizer in its own domain. Every other register resets synchronously. A
-gate's enable is its unit's activity or its domain's synchronized reset, so
-gated registers see clock edges during reset. Every gate's test enable is
-``scan_en``. In ``test_mode`` the reset synchronizers are bypassed.
+Each reset is taken into its own domain by a two-stage synchronizer that
+samples the reset pin on every clock edge, so that the synchronized reset both
+asserts and releases on that domain's clock edges. Every register resets
+synchronously from it, and the ports that are gated by a reset (``llr_ready``,
+``res_valid`` and ``reg_ack``) change only on their clock's edges. A reset
+pin must stay low for at least four cycles of its domain's clock, with the
+clock running: the synchronized reset follows two or three edges after the pin
+falls and holds for as many edges after it rises. The held address and data of
+a register request have no reset. A gate's enable is its unit's activity or
+its domain's synchronized reset, so gated registers see clock edges during
+reset. Every gate's test enable is ``scan_en``. In ``test_mode`` the reset
+synchronizers are bypassed.
 
 =====================================  ====================================================
 event                                  outcome
 =====================================  ====================================================
-core reset (``rst_n``) alone           ``llr_ready`` and ``res_valid`` drop at once. Banks'
+core reset (``rst_n``) alone           ``llr_ready`` and ``res_valid`` drop at the clk
+                                       edge where the synchronized reset asserts. Banks'
                                        contents are kept but every context loses its state
                                        (captured clear, period index 0), the decoder and the
                                        queue empty, and the register file returns to its
                                        reset values. A register request that arrives during
                                        the reset waits, unacknowledged, and is served after it.
                                        A handshake already in flight completes normally.
-register-port reset (``reg_rst_n``)    A request not yet passed to the core is dropped. One
-alone                                  that reached the core completes there, and its
-                                       acknowledge is not delivered. The core keeps running.
+register-port reset (``reg_rst_n``)    ``reg_ack`` drops at the reg_clk edge where the
+alone                                  synchronized reset asserts, two or three edges after
+                                       the pin falls. A request not yet passed to the core
+                                       is dropped. One that reached the core completes
+                                       there, and its acknowledge is not delivered. The
+                                       core keeps running. A request that is still high
+                                       when the reset asserts is never served: the port
+                                       takes the next request only after it has seen
+                                       ``reg_req`` low, so the access is neither repeated
+                                       nor left half done. The initiator must withdraw any
+                                       request that is outstanding when this reset asserts.
+                                       A request raised after the pin is released is served
+                                       normally.
 =====================================  ====================================================
 
 Unit boundaries
