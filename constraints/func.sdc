@@ -73,13 +73,13 @@ set_timing_derate -late 1.10 -cell_delay $sram_masters
 set_timing_derate -late 1.10 -cell_check $sram_masters
 
 # Core reset
-# rst_n asserts asynchronously at the synchronizer and releases through its two stages, so
-# the path to both stages is held within one core period and its removal check is left out.
+# rst_n is sampled by the first synchronizer stage as an asynchronous input on both edges,
+# so the path is held within one core period and its hold check is left out.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_rst_sync_core/stage_*]
 set_false_path -hold -from [get_ports rst_n] -to [get_cells u_rst_sync_core/stage_*]
 
 # Register port reset
-# reg_rst_n enters the same way in the register port domain.
+# reg_rst_n enters its synchronizer the same way in the register port domain.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_cells u_rst_sync_reg/stage_*]
 set_false_path -hold -from [get_ports reg_rst_n] -to [get_cells u_rst_sync_reg/stage_*]
 

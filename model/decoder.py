@@ -81,6 +81,9 @@ class ListDecoder:
         self.beta = [[None] * (DEPTHS + 1) for _ in range(size)]
         self.leaves = [[0] * CODE_N for _ in range(size)]
 
+        # An all-zero channel carries no information, so it never passes
+        self.channel_nonzero = any(channel)
+
         # Start with path 0 alone
         self.active[0] = True
         self.alpha[0][0] = list(channel)
@@ -205,7 +208,7 @@ class ListDecoder:
         for slot in order:
             message = self.message(slot)
             if crc24c_ok(message):
-                return DecodeResult(message, self.metric[slot], True, slot, len(order))
+                return DecodeResult(message, self.metric[slot], self.channel_nonzero, slot, len(order))
         slot = order[0]
         return DecodeResult(self.message(slot), self.metric[slot], False, slot, len(order))
 

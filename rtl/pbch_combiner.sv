@@ -22,6 +22,7 @@ module pbch_combiner
   output logic                 clear_busy,
 
   input  logic                 load_request,
+  input  logic                 loads_owed,
   input  logic [1:0]           load_context,
   input  logic [2:0]           load_hypothesis,
   output logic                 load_valid,
@@ -77,6 +78,7 @@ module pbch_combiner
   logic [2:0] load_hypothesis_held;
   logic       load_served;
   logic       load_pending;
+  logic       start_ready;
   logic       pipeline_busy;
   logic       grant;
   logic       grant_clear;
@@ -109,14 +111,19 @@ module pbch_combiner
   logic [7:0]                        clip_take;
   logic [1:0]                        clip_context;
 
+  // Hold a start of the decoding context until the decoder has loaded the
+  // last hypothesis of its command, so that no result of that command reads
+  // cleared words or another cell's LLRs
+  assign start_ready = start_request & ~(loads_owed & (load_context == start_context));
+
   // Grant a clear or a load only between SSBs, with the stream drained. The
   // last beat's write reaches its bank one edge before a clear's first write
   // or a load's first read.
   assign load_pending = load_request & !load_served;
   assign pipeline_busy = accumulate_valid | add_valid;
   assign grant = !clearing & !loading & stream_hold & stream_held & !pipeline_busy;
-  assign grant_clear = grant & start_request;
-  assign grant_load = grant & !start_request & load_pending;
+  assign grant_clear = grant & start_ready;
+  assign grant_load = grant & !start_ready & load_pending;
   assign sequence_end = (sequence_count == LAST_WORD);
   assign clear_busy = start_request | clearing;
 
@@ -130,7 +137,7 @@ module pbch_combiner
       sequence_count <= '0;
     end else begin
       start_accept <= grant_clear;
-      stream_hold <= start_request | load_pending | clearing | loading;
+      stream_hold <= start_ready | load_pending | clearing | loading;
 
       if (grant_clear) begin
         clearing <= 1'b1;

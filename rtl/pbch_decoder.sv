@@ -117,6 +117,7 @@ module pbch_decoder #(
 
   // decoder load
   logic        load_request;
+  logic        loads_owed;
   logic [1:0]  load_context;
   logic [2:0]  load_hypothesis;
   logic        load_valid;
@@ -257,6 +258,7 @@ module pbch_decoder #(
     .stream_hold     (stream_hold),
     .clear_busy      (clear_busy),
     .load_request    (load_request),
+    .loads_owed      (loads_owed),
     .load_context    (load_context),
     .load_hypothesis (load_hypothesis),
     .load_valid      (load_valid),
@@ -275,6 +277,7 @@ module pbch_decoder #(
     .decode_mask          (decode_mask),
     .decode_accept        (decode_accept),
     .busy                 (decoder_busy),
+    .loads_owed           (loads_owed),
     .cfg_sfn0_known       (cfg_sfn0_known),
     .cfg_sfn0             (cfg_sfn0),
     .cfg_half_frame_known (cfg_half_frame_known),

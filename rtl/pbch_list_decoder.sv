@@ -11,6 +11,7 @@ module pbch_list_decoder #(
   input  logic [7:0]   decode_mask,
   output logic         decode_accept,
   output logic         busy,
+  output logic         loads_owed,
   input  logic [3:0]   cfg_sfn0_known,
   input  logic [3:0]   cfg_sfn0,
   input  logic [3:0]   cfg_half_frame_known,
@@ -106,6 +107,7 @@ module pbch_list_decoder #(
   logic [6:0]  load_count;
   logic        load_pending;
   logic [63:0] load_hold;
+  logic        channel_nonzero;
   logic        counting;
   logic [15:0] cycle_count;
 
@@ -244,6 +246,10 @@ module pbch_list_decoder #(
 
   assign accept_now = (state == STATE_IDLE) & decode_request & ~decode_accept;
   assign busy = (state != STATE_IDLE);
+
+  // Tell the combiner that a hypothesis of this command is still to be
+  // loaded, so that a start of the same context waits for it
+  assign loads_owed = (state == STATE_SETUP) | (state == STATE_LOAD) | (hypotheses_left != '0);
   assign active = busy | decode_request | decode_accept;
 
   assign pseq_context = command_context;
@@ -360,6 +366,17 @@ module pbch_list_decoder #(
   always_ff @(posedge clk) begin
     if (load_take && !load_count[0]) begin
       load_hold <= load_data;
+    end
+  end
+
+  // Note whether any channel LLR of the hypothesis is nonzero
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      channel_nonzero <= 1'b0;
+    end else if (state == STATE_SETUP) begin
+      channel_nonzero <= 1'b0;
+    end else if (load_take && (load_data != '0)) begin
+      channel_nonzero <= 1'b1;
     end
   end
 
@@ -1047,7 +1064,7 @@ module pbch_list_decoder #(
         result_bits[position] <= chosen_decisions[PAYLOAD_SOURCE[position]];
       end
       result_metric <= chosen_metric;
-      result_crc_ok <= chosen_pass;
+      result_crc_ok <= chosen_pass & channel_nonzero;
     end
   end
 

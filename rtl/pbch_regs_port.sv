@@ -22,6 +22,9 @@ module pbch_regs_port (
 );
 
   logic request_sampled;
+  logic request_armed;
+  logic reset_delayed;
+  logic reset_start;
   logic core_ready;
   logic ack_seen;
   logic launch;
@@ -42,18 +45,32 @@ module pbch_regs_port (
     .sync_out (ack_seen)
   );
 
-  // Register the request
+  // Register the request, in reset too
   always_ff @(posedge reg_clk) begin
-    if (!reg_rst_n) begin
-      request_sampled <= 1'b0;
-    end else begin
-      request_sampled <= reg_req;
+    request_sampled <= reg_req;
+  end
+
+  // Drop a request that is high when the port reset asserts, and take the
+  // next one only after reg_req has been seen low. A request raised once the
+  // reset pin is released is served, even while the synchronized reset still
+  // holds the port.
+  always_ff @(posedge reg_clk) begin
+    reset_delayed <= reg_rst_n;
+  end
+
+  assign reset_start = ~reg_rst_n & reset_delayed;
+
+  always_ff @(posedge reg_clk) begin
+    if (!request_sampled) begin
+      request_armed <= 1'b1;
+    end else if (reset_start) begin
+      request_armed <= 1'b0;
     end
   end
 
   // A new request waits while the core is in reset or the last crossing has
   // not yet returned to zero.
-  assign launch = request_sampled & ~reg_ack & ~cross_req & ~ack_seen & core_ready;
+  assign launch = request_sampled & request_armed & ~reg_ack & ~cross_req & ~ack_seen & core_ready;
   assign complete = cross_req & ack_seen;
 
   // Hold the access for the core

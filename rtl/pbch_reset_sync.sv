@@ -11,15 +11,12 @@ module pbch_reset_sync (
   logic stage_2;
   logic test_mode_n;
 
-  // Assert at once, release on the second edge
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage_1 <= 1'b0;
-      stage_2 <= 1'b0;
-    end else begin
-      stage_1 <= 1'b1;
-      stage_2 <= stage_1;
-    end
+  // Sample the pin on every edge, so that the synchronized reset asserts and
+  // releases on clock edges. An asynchronous assertion would change the
+  // synchronous-reset inputs of running registers inside their setup window.
+  always_ff @(posedge clk) begin
+    stage_1 <= rst_in_n;
+    stage_2 <= stage_1;
   end
 
   // Take the reset from its pin in test mode. The bypass is built from kit

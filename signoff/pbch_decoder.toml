@@ -40,7 +40,7 @@ reason = "scan chains are stitched after global placement"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-reason = "board resets, asserted asynchronously and released through two-stage reset synchronizers"
+reason = "board resets, sampled on every edge by a two-stage synchronizer in their own domain, so that the synchronized reset asserts and releases on clock edges"
 
 [[crossing]]
 scheme = "reset"
