@@ -100,6 +100,22 @@ def early_clock(def_path, out_path):
     write(out_path, text)
 
 
+def m1_wire(def_path, out_path):
+    """Add an M1 segment beside the first VIA12 landing of the tie-rule net."""
+    text = read(def_path)
+    match = re.search(r"^\s*- u_decoder\\?/u_select\\?/tie_agree_first .*?;\n", text, re.MULTILINE | re.DOTALL)
+    if not match:
+        sys.exit("bad input: no routed net u_decoder/u_select/tie_agree_first")
+    via = re.search(r"NEW M1 \( (\d+) (\d+) \) VIA12", match.group(0))
+    if not via:
+        sys.exit("bad input: the tie-rule net has no VIA12 landing")
+    x, y = int(via.group(1)), int(via.group(2))
+    segment = f"\n      NEW M1 ( {x} {y} ) ( {x} {y + 216} )"
+    position = match.start() + via.end()
+    print(f"bad input: M1 wire added to u_decoder/u_select/tie_agree_first at ({x}, {y})")
+    write(out_path, text[:position] + segment + text[position:])
+
+
 def toggling_idle(saif_path, out_path):
     """Make every net of the idle activity toggle once a clk period."""
     text = read(saif_path)
@@ -121,6 +137,7 @@ def main():
         "spare-cluster": lambda source, out: drop_spares(source, out, r"spare_60_\w+"),
         "spare-inverter": lambda source, out: drop_spares(source, out, r"spare_60_inv_b"),
         "clock": early_clock,
+        "m1-wire": m1_wire,
         "idle": toggling_idle,
     }
     if len(sys.argv) != 4 or sys.argv[1] not in makers:

@@ -28,7 +28,7 @@ CHECK_ACTIVITY_MODELS := $(addprefix $(CHECKS_DIR)/models/activity/,$(addsuffix 
 # $(call check_run,CHECK,LOG,SECONDS,COMMAND)
 check_run = mkdir -p $(dir $(2)); timeout $(3) env $(4) 2>&1 | tee $(2); echo "$(1): exit status $${PIPESTATUS[0]}" >> $(2)
 
-CHECK_NAMES := reset scan-shift utilization slvt-share spares clock-tree idle-power
+CHECK_NAMES := reset scan-shift utilization slvt-share spares signal-layers clock-tree idle-power
 
 .PHONY: checks $(addprefix check-,$(CHECK_NAMES)) check-always check-bad-inputs
 
@@ -114,6 +114,12 @@ check-spares:
 	  CHECK_DESIGN=$(CHECK_DB) $(CHECK_ENV) $(CHECK_LAYOUT) checks/spares.tcl)
 	$(CHECK_VERDICT) spares $(CHECKS_DIR)/spares/$(CHECK_STAGE).log
 
+# No signal wiring on M1, so that the metal-only respin can leave M1 as it is
+check-signal-layers:
+	$(call check_run,signal-layers,$(CHECKS_DIR)/signal_layers/$(CHECK_STAGE).log,600,\
+	  python3 checks/m1_wires.py $(CHECK_LAYOUT_DEF))
+	$(CHECK_VERDICT) signal-layers $(CHECKS_DIR)/signal_layers/$(CHECK_STAGE).log
+
 # Clock skew and insertion delay at the slow and fast corners
 check-clock-tree:
 	$(call check_run,clock_tree,$(CHECKS_DIR)/clock_tree/$(CHECK_STAGE)_slow.log,900,\
@@ -193,6 +199,7 @@ check-bad-inputs: $(CHECKS_DIR)/netlist/$(CHECK_STAGE).v
 	python3 checks/bad_inputs.py slvt $(CHECK_LAYOUT_DEF) $(CHECK_BAD)/slvt.def
 	python3 checks/bad_inputs.py spare-inverter $(CHECK_LAYOUT_DEF) $(CHECK_BAD)/spares.def
 	python3 checks/bad_inputs.py clock $(CHECK_LAYOUT_DEF) $(CHECK_BAD)/clock.def
+	python3 checks/bad_inputs.py m1-wire $(CHECK_LAYOUT_DEF) $(CHECK_BAD)/signal_layers.def
 	python3 checks/bad_inputs.py idle $(CHECK_ACTIVITY_DIR)/idle.saif $(CHECK_BAD)/idle.saif
 	$(call check_must_fail,reset,CHECK_NETLIST=$(CHECK_BAD)/reset.v)
 	$(call check_must_fail,scan-shift,CHECK_NETLIST=$(CHECK_BAD)/scan.v)
@@ -200,6 +207,7 @@ check-bad-inputs: $(CHECKS_DIR)/netlist/$(CHECK_STAGE).v
 	$(call check_must_fail,slvt-share,CHECK_DB=$(CHECK_BAD)/slvt.def)
 	$(call check_must_fail,spares,CHECK_DB=$(CHECK_BAD)/spares.def)
 	$(call check_must_fail,clock-tree,CHECK_DB=$(CHECK_BAD)/clock.def)
+	$(call check_must_fail,signal-layers,CHECK_DB=$(CHECK_BAD)/signal_layers.def)
 	$(call check_must_fail,idle-power,CHECK_POWER_DB=$(CHECK_POWER_DB) CHECK_IDLE_ACTIVITY=$(CHECK_BAD)/idle.saif \
 	  CHECK_WORKLOAD_ACTIVITY=$(CHECK_ACTIVITY_DIR)/workload.saif)
 	@echo "bad inputs: every check failed its bad input"

@@ -211,7 +211,7 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* $master] && ![dict exists $on_chain [$inst getName]]} {
     lappend failures "scan flip-flop [$inst getName] is on no chain"
   }
-  if {[string match DFF* $master] && ![string match u_rst_sync_*/stage_* [$inst getName]]} {
+  if {[string match DFF* $master]} {
     lappend failures "flip-flop [$inst getName] has no scan twin"
   }
 }

@@ -26,7 +26,6 @@ proc clock_port {net} {
 }
 
 # Sort the scan flip-flops by domain
-# The four reset synchronizer flops have an asynchronous reset and no scan twin, so they stay off.
 set core_flops {}
 set port_flops {}
 foreach inst [$block getInsts] {

@@ -33,10 +33,10 @@ foreach {role master} $spare_cells {
 }
 
 # Derive the grid pitch
-# The clusters must hold spare_share of the cell area, so the rows take cell_area * share /
-# cluster_area of them, one per pitch squared. Points that fall off the rows are lost, so the
+# The clusters must hold spare_share of the final cell area, so the rows take cell_area * growth
+# * share / cluster_area of them, one per pitch squared. Points that fall off the rows are lost, so the
 # pitch shrinks until the grid delivers enough.
-set needed [expr {int(ceil($spare_share * $cell_area / $cluster_area))}]
+set needed [expr {int(ceil($spare_share * $cell_area * $spare_area_growth / $cluster_area))}]
 set pitch [expr {min(sqrt($row_area / $needed), $spare_pitch_limit - $row_height)}]
 set core [$block getCoreArea]
 set x0 [ord::dbu_to_microns [$core xMin]]
