@@ -91,9 +91,12 @@ module pbch_regs_port (
       if (launch) begin
         cross_req <= 1'b1;
       end
+      // Acknowledge only a request that is still held. The initiator drops
+      // its request when the port reset asserts, and the synchronized reset
+      // reaches the port two or three edges later.
       if (complete) begin
         cross_req <= 1'b0;
-        reg_ack   <= 1'b1;
+        reg_ack   <= reg_req;
       end
       if (reg_ack && !request_sampled) begin
         reg_ack <= 1'b0;
