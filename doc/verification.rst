@@ -59,6 +59,12 @@ cycles, so no output is judged before the reset has acted, which matters for
 gate-level runs from random states. The scan inputs and ``test_mode`` are
 held at 0.
 
+Every later reset pin is asserted in the middle of a cycle of its own clock
+(0.3 to 0.6 of a period after a rising edge) and held for at least four of its
+cycles. A reset that reached ``llr_ready``, ``res_valid`` or ``reg_ack``
+without a clock edge would then move the port between edges, which the
+check on port edges below catches.
+
 Case files
 ----------
 
@@ -87,11 +93,18 @@ opcode  word     fields
 0x08    DURING   [7:0] beat count. Placed after the beats of an SSB, it marks the
                  WRITE and READ words after it to be played while that SSB
                  streams, from the time that this many of its beats are taken
-0x09    AFTER    [31:16] result count, [15:0] cycles. Placed after a DECODE word
-                 and followed by one WRITE or one SSB, then a second DECODE word
-                 of the same context. Both DECODEs are written as one command,
-                 and the WRITE or SSB is played this many cycles after the
-                 case's result of that count is taken
+0x09    AFTER    [31:16] result count, [15:0] cycles, [32] whole. Placed after a
+                 DECODE word and followed by one WRITE or one SSB, which is played
+                 this many cycles after the case's result of that count is taken.
+                 With [32] clear a second DECODE word of the same context follows,
+                 and both DECODEs are written as one command. With [32] set the
+                 DECODE is written as it is and the WRITE follows it in the model
+0x0A    POLL     [111:96] address, [63:32] mask, [31:0] value, [79:64] first and
+                 [95:80] last result count. After the background write of an AFTER
+                 word has been played, the register is read until the masked data
+                 equals the value. It must not do so before the first count of the
+                 case's results has been taken, nor only after the last (0 for no
+                 bound). The model skips the word
 ======  =======  ==================================================================
 
 The bench plays the words in order. It streams an SSB to its last beat before
@@ -103,12 +116,13 @@ their contents through a core reset and start from random contents in
 gate-level runs.
 
 The file order is also the order in which the model takes the words, and the
-model skips the two markers. This works because the interface document puts
-a START, a DECODE or a CTX_PERIOD write that meets an SSB after that SSB, and
-a START or an SSB that meets a decode after the hypothesis that is then being
-loaded or decoded, so no expected result depends on a cycle count. A DURING
-group is played by a second process while the SSB streams, and the case goes
-on when both are done.
+model skips the markers. This works because the interface document puts a
+START, a DECODE or a CTX_PERIOD write that meets an SSB after that SSB, an SSB
+or a START of another context that meets a decode after the hypothesis that
+is then being loaded or decoded, and a START of the decoded context after the
+whole command, so no expected result depends on a cycle count. A DURING group
+is played by a second process while the SSB streams, and the case goes on when
+both are done.
 
 Checks in every run
 -------------------
@@ -120,15 +134,21 @@ results                            every field equals the next expected result, 
                                    a result with none expected is an error
 result hold                        while ``res_valid`` is high and ``res_ready`` low,
                                    ``res_valid`` stays high and no field changes
-core reset                         ``llr_ready`` and ``res_valid`` are low 10 ps after
-                                   ``rst_n`` falls and at every sample while it is low
+port edges                         ``llr_ready`` and ``res_valid`` change only at a
+                                   rising ``clk`` edge, ``reg_ack`` only at a rising
+                                   ``reg_clk`` edge
+core reset                         ``llr_ready`` and ``res_valid`` are low at every
+                                   sample from the third rising ``clk`` edge after
+                                   ``rst_n`` falls until it rises
 unknown outputs                    ``llr_ready``, ``res_valid`` and ``reg_ack`` are
                                    never unknown after reset
-register handshake                 ``reg_ack`` rises only while ``reg_req`` is high,
-                                   never falls while ``reg_req`` is high, and rises and
-                                   falls within 1,000 ``reg_clk`` cycles
-register-port reset                ``reg_ack`` is low at every sample after the first
-                                   one taken while ``reg_rst_n`` is low
+register handshake                 ``reg_ack`` rises only at an edge where ``reg_req``
+                                   is high, also while ``reg_rst_n`` is low, never falls
+                                   while ``reg_req`` is high, and rises and falls within
+                                   1,000 ``reg_clk`` cycles
+register-port reset                ``reg_ack`` is low at every sample from the third
+                                   rising ``reg_clk`` edge after ``reg_rst_n`` falls
+                                   until it rises
 READ words                         masked read data equals the case's value
 watchdog                           60,000 ``clk`` cycles without a beat, a result or a
                                    case step, or ``+limit_cycles`` in all, end the run
@@ -166,8 +186,8 @@ Runs
 run                                                       what it drives and checks                       review
 ========================================================  ==============================================  ======
 ``+test=orderings +phase=9.3``                            requests that meet an SSB or a decode, see
-                                                          below, and one SSB decoded under all eight
-                                                          hypotheses
+                                                          below, one SSB decoded under all eight
+                                                          hypotheses, and a restart during a decode
 ``+test=combine +stall=1 +phase=3.7``                     four periods of one cell, decoded after the
                                                           first and the fourth, with stream and result
                                                           backpressure
@@ -180,7 +200,8 @@ run                                                       what it drives and che
 ``+test=missed +stall=1 +phase=1.9``                      skipped occasion with a CTX_PERIOD write,       R6
                                                           ninth period dropped, SSB cut at beat 40,
                                                           mismatch, restart
-``+test=saturate +phase=4.45``                            clipping sums and -128 inputs, STATUS.clipped
+``+test=saturate +phase=4.45``                            clipping sums and -128 inputs, STATUS.clipped,
+                                                          all-zero channels
 ``+test=workload``                                        SSBs into all four contexts while the decoder
                                                           works through 48 hypotheses, which prints the
                                                           decode figure and gives the activity for
@@ -197,11 +218,34 @@ run                                                       what it drives and che
 The idle run prints ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``
 around its window, so that the idle power is taken over the clocks alone.
 
+The rules that the second review of the plan settled are covered in these
+runs.
+
+==========================================  ===================  ==============================================
+rule                                        run                  what it checks
+==========================================  ===================  ==============================================
+START of the context of the decoder's       ``orderings``        every result of the DECODE is of the old cell,
+command waits for its last load                                  clear_busy stays set until the last hypothesis
+                                                                 is loaded, and a new cell streamed after it
+                                                                 falls decodes as itself
+all-zero channel never passes               ``saturate``         a context restarted and decoded before any
+                                                                 SSB, and one captured by blanked SSBs, give
+                                                                 ``res_crc_ok`` 0 under the hypothesis whose
+                                                                 all-zero path passes CRC24C
+resets reach the ports on clock edges       every run, with      ``llr_ready``, ``res_valid`` and ``reg_ack``
+                                            ``core_reset`` and   change only at rising edges of their clock,
+                                            ``reg_reset``        with reset pins asserted mid-cycle
+request held through a register-port        ``reg_reset``        no acknowledge after the reset, no second
+reset                                                            decode and no ``decode_rejected``, and an
+                                                                 access in the first cycle after ``reg_req``
+                                                                 falls is served
+==========================================  ===================  ==============================================
+
 Core reset run
 ~~~~~~~~~~~~~~
 
-The core reset run plays ``basic`` and asserts ``rst_n`` alone, at odd
-sub-cycle offsets, in these phases. After each reset it checks that STATUS
+The core reset run plays ``basic`` and asserts ``rst_n`` alone, in the middle
+of a ``clk`` cycle, in these phases. After each reset it checks that STATUS
 reads 0 and that every context reads back as not captured, period index 0,
 all eight hypotheses taking it, and CTX_CONFIG 0.
 
@@ -211,15 +255,16 @@ all eight hypotheses taking it, and CTX_CONFIG 0.
    CTX_STATE.
 #. During a decode, 1,500 cycles after the DECODE command.
 #. With a result waiting (``res_valid`` high, ``res_ready`` held low), so
-   that ``res_valid`` must fall at once. No result may follow.
+   that ``res_valid`` must fall at a ``clk`` edge, by the third. No result
+   may follow.
 #. At 20 points spread over a whole register handshake, acknowledge fall
    included, with resets of 5 to 36 ns, on writes and reads. The handshake
    must complete. A read of CAPABILITY must return its constant, and a
    read or write of CTX_CONFIG may give the old value or the reset value.
    Two reads of different registers follow, so that data of the previous
    access cannot pass for the next.
-#. At 24 points in 1.3 ns steps around the acknowledge of a read, with
-   resets of 2 to 8 cycles, each followed at once by two reads. This is the
+#. At 24 points about 1.3 ns apart around the acknowledge of a read, with
+   resets of 4 to 8 cycles, each followed at once by two reads. This is the
    case of finding R4, where a repeated access returned stale data.
 #. With a request raised during the reset. The acknowledge must not come
    while ``rst_n`` is low, and the write must take effect after the reset.
@@ -232,28 +277,46 @@ all eight hypotheses taking it, and CTX_CONFIG 0.
    contexts 0 to 2, stray_beat and command_error.
    STATUS and every CTX_STATE are checked, ones written to bits that are not
    W1C must change nothing, and each W1C bit is cleared alone while the
-   others stay set. A core reset then clears them all.
+   others stay set.
+#. Clip flags: SSBs of +127 in every lane clip in contexts 0 and 2, around a
+   START of context 0, a plain SSB of context 0 and ones written to
+   STATUS[27:24], one of them while a clipping SSB streams. clipped(c) must
+   follow the last SSB of its context and STATUS[27:24] must read 0. A core
+   reset then clears every flag.
 #. A full replay of ``basic`` with every result checked.
 
 Register-port reset run
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The register-port reset run plays ``basic`` and meanwhile asserts
-``reg_rst_n`` alone. Its probe register is the CTX_CONFIG of a context that
-the case does not use. Every result of the case must still arrive and match,
-since the core keeps running.
+``reg_rst_n`` alone, for four to five ``reg_clk`` cycles from the middle of a
+cycle. The bench drops ``reg_req`` as it asserts the reset, as the interface
+document requires, except in the last two phases. Its probe register is the
+CTX_CONFIG of a context that the case does not use. Every result of the case
+must still arrive and match, since the core keeps running.
 
-#. During an SSB, a write raised and then reset before any clock edge could
-   pass it to the core. It must be dropped.
+#. During an SSB, a write raised and reset in the same ``reg_clk`` cycle,
+   before any edge could sample it. It must be dropped.
 #. During a decode, a write reset one ``reg_clk`` edge before its
    acknowledge would rise, measured on a reference access just before. It
    must complete in the core, and its acknowledge must not be delivered.
 #. A write reset at every ``reg_clk`` edge of its handshake, up to one edge
    after its acknowledge. The probe must then read the old or the new value,
    and the new one where the acknowledge had risen.
+#. After the case, a DECODE of the case's first hypothesis raised and held:
+   once the decoder load shows that the core has taken it, ``reg_rst_n`` is
+   asserted for five cycles with ``reg_req`` still high, and ``reg_req`` is
+   held for 20 cycles more. ``reg_ack`` must not rise after the reset has
+   ended. ``reg_req`` then falls, and a read of STATUS raised in the next
+   cycle must be served and show ``decoder_busy`` without
+   ``decode_rejected``. Exactly one more result must arrive, and STATUS must
+   still show no ``decode_rejected`` once the decoder is idle.
+#. The same with the reset asserted after the DECODE's acknowledge has
+   risen.
 
-Every reset is followed by an access in the first ``reg_clk`` cycle after
-release, and the read after it must return CAPABILITY.
+Every reset in the first three phases is followed by an access in the first
+``reg_clk`` cycle after release, and the read after it must return
+CAPABILITY.
 
 Meeting requests run
 ~~~~~~~~~~~~~~~~~~~~
@@ -270,9 +333,10 @@ rule   the acknowledge must arrive
 2      only after the last beat of the SSB is taken
 3      before the next result is taken
 4      before the next result is taken. The bench raises the write only once
-       ``llr_ready`` has fallen for the decoder load after the result, and
-       requires one low window of at least 128 cycles for the load and the clear
-       that waits behind it
+       ``llr_ready`` has fallen for the decoder load after the result. The clear
+       that waits behind the load must follow it: either one low window of at
+       least 128 cycles, or a window for the load and, at most 8 cycles after it
+       ends, one of at least the 64 cycles of a clear
 =====  ==============================================================================
 
 After an SSB during which a START was written, ``llr_ready`` must fall within
@@ -289,10 +353,14 @@ each beat                                                    SSB, context 1 deco
 CTX_PERIOD(2) written with 3 during the SSB of       1       CTX_PERIOD reads 3 after the SSB and 4
 period 1                                                     after the next, which combines as period 3
 DECODE of context 1 during its second SSB            1       both hypotheses include that SSB
-START of context 0 after the third of eight          4       hypotheses 0 to 3 decode the old words,
-results, which meets the load of the fourth                  4 to 7 the cleared words
-START of context 2 1,500 cycles after the first of   3       hypotheses 0 and 1 old, 2 and 3 cleared
-four results, while the second is decoded
+START of context 0 after the third of four           4       all four hypotheses decode the old words
+results, which meets the load of the last
+START of context 2 3,000 cycles into the first of    3       all five hypotheses decode the old cell.
+five hypotheses, then a POLL of STATUS until                 clear_busy must stay set until result 4
+clear_busy falls, then two SSBs of a new cell                of 5 has been taken and fall before
+(515) and a DECODE of it                                     result 5. The new cell streams while
+                                                             hypothesis 5 decodes, and its own DECODE
+                                                             passes under its hypothesis
 START of context 3 during an SSB of its own          1       CTX_STATE and CTX_PERIOD of a started
                                                              context, and the next first period
                                                              decodes alone
@@ -315,36 +383,82 @@ command_error, each flag clearing alone. Then ``res_ready`` is released and
 all nine results must arrive in order. The case must have one DECODE and no
 SSB after it.
 
+A1 bench
+--------
+
+The bench change of the metal respin is ``eco/a1_tb.patch``, which is applied
+with the RTL patch to a copy. It adds the plusarg ``+a1=1``, with which the
+runs play the cases of ``tests/cases/a1/`` and expect the A1 saturation flags
+in the clip flags phase of the core reset run. The A1 cases are written by
+``python3 model/make_cases.py --tie-agree-first --saturation-flags --out
+tests/cases/a1``, so their results follow the A1 tie rule and their STATUS
+reads include STATUS[27:24]. The cases clear only the A0 flags when they read
+STATUS, so every case that clips shows its flags kept across later SSBs and
+STARTs. In the clip flags phase each flag must be set by a clipping SSB, stay
+set across a plain SSB and a START, clear alone when a one is written to it,
+stay set when the one is written while a clipping SSB streams, and clear at a
+core reset. Without ``+a1`` the patched bench is the A0 bench, so the A1
+sign-off configuration must add ``+a1=1`` to every run.
+
 Results
 -------
 
-The runs below were made on the RTL with the sign-off command's bench check,
-LIST_SIZE 8. Together they take about 8 s of simulation.
+The runs below were made on the RTL with the restart, zero-channel and reset
+rules, LIST_SIZE 8, in a Verilator build of the bench like the sign-off
+command's. Together they take
+about 8.5 s of simulation. The sign-off command's bench check (design and bench
+groups only) gave the same verdicts in 10.5 s on a loaded machine.
 
 ========================================================  =======  ========
 run                                                       result   time (s)
 ========================================================  =======  ========
-``+test=orderings +phase=9.3``                            pass     2.1
-``+test=combine +stall=1 +phase=3.7``                     pass     0.3
+``+test=orderings +phase=9.3``                            pass     1.7
+``+test=combine +stall=1 +phase=3.7``                     pass     0.4
 ``+test=contexts +phase=0``                               pass     0.3
 ``+test=periods +stall=1 +phase=6.1``                     pass     0.3
-``+test=flags +phase=8.85``                               pass     0.4
-``+test=missed +stall=1 +phase=1.9``                      pass     0.5
-``+test=saturate +phase=4.45``                            pass     0.2
-``+test=workload``                                        pass     2.4
+``+test=flags +phase=8.85``                               pass     0.3
+``+test=missed +stall=1 +phase=1.9``                      pass     0.3
+``+test=saturate +phase=4.45``                            pass     0.4
+``+test=workload``                                        pass     2.7
 ``+test=idle``                                            pass     0.1
 ``+test=core_reset +phase=2.35``                          pass     0.8
-``+test=reg_reset +phase=5.55``                           pass     0.3
+``+test=reg_reset +phase=5.55``                           fail     0.6
 ``+test=basic +backlog=1 +stall=1 +phase=7.15 +seed=2``   pass     0.7
 ========================================================  =======  ========
 
+The register-port reset run fails because ``reg_ack`` rises for one
+``reg_clk`` cycle at the first or second edge after ``reg_rst_n`` falls,
+although ``reg_req`` fell with the reset. It does so three times: in phase 2
+(the sample at 2,080.55 ns, one edge into the reset) and in phase 3 for resets
+2 and 3 edges into the write. The interface document says that such an
+acknowledge is not delivered. Its two held-request phases pass.
+
+The same runs on the RTL before the restart, zero-channel and reset rules
+(commit 4d7c444) fail in four places, one for each rule:
+
+* ``orderings``: clear_busy read 0 after 17 results, before result 21, and
+  results 19 to 22 decoded cleared words or the new cell's.
+* ``saturate``: hypothesis 4 of both zero channels gave ``res_crc_ok`` 1 with
+  metric 0.
+* ``core_reset``: ``llr_ready`` and ``res_valid`` fell 0.5 ns after a rising
+  ``clk`` edge, where the pin was asserted.
+* ``reg_reset``: the DECODE held through the reset was served again after it,
+  and STATUS read ``decode_rejected``.
+
+With the A1 RTL patch and ``eco/a1_tb.patch`` applied to a copy, the runs with
+``+a1=1`` give the same verdicts as the A0 runs above, the register-port reset
+run included. Without ``+a1`` the patched bench fails 11 of the 12 runs on the
+A1 RTL, and with it 11 of 12 on the A0 RTL (only ``idle`` cannot tell them
+apart), so the A1 cases and flag checks separate the two revisions.
+
 The largest decode count was 5,730 cycles a hypothesis (limit 12,000), and
-DECODE_CYCLES read 5,722. The same runs reached 99.8% of the RTL's lines and
-99.6% of its branches, and caught 28 of 30 drawn mutants (16 of 20 in
-control logic) at the default seed. Every run also passes in a four-state
-simulator, and in a Verilator build of the RTL from registers and memories
-that start at zero, at one and at random values (three seeds). The runs have
-not yet been made on a netlist.
+DECODE_CYCLES read 5,722. All twelve runs were also made in a four-state
+simulator on the work tree's RTL, with the same verdicts. The coverage and
+mutant figures were taken with the bench before the checks above were added
+and have not been repeated: 99.8% of the RTL's lines and 99.6% of its
+branches, and 28 of 30 drawn mutants caught (16 of 20 in control logic) at
+the default seed. Runs from random register and memory contents and on a
+netlist have not been made with this bench.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -422,5 +536,16 @@ exercised:
   clear or a load waits for it. The cases cut SSBs short only with a new
   ``llr_first`` at once.
 
+* An SSB of another cell that arrives while a START of the decoded context
+  waits for the decoder's last load, which must be dropped as a mismatch.
+  The case format puts each word where the model takes it, and the model
+  runs the START at once.
+
 The interface document does not say whether a START or a decoder load runs
 first when both wait for the same SSB to end, so no case lets them meet.
+
+In A1, a set and a clear of one saturation flag in the same ``clk`` cycle
+cannot be arranged from the ports, because the bench does not know the cycle
+in which a register write takes effect in the core. The one written while a
+clipping SSB streams is followed by further clipping beats, which set the
+flag again whichever way the same-cycle rule goes.

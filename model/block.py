@@ -5,6 +5,9 @@ stream an SSB into a context while that context decodes, must wait for the
 decoder to go idle before the next DECODE, and must leave the stream idle
 after a START until the clear has run. STATUS.decoder_busy and clear_busy
 read 0 here, and DECODE_CYCLES has no model value.
+
+The A1 saturation flags (STATUS[27:24]) are modelled only when
+saturation_flags is set. Otherwise they read 0, as in A0.
 """
 
 from collections import namedtuple
@@ -46,8 +49,10 @@ STATUS_MISMATCH_SHIFT = 8
 STATUS_OUT_OF_RANGE_SHIFT = 12
 STATUS_CUT_SHORT_SHIFT = 16
 STATUS_CLIPPED_SHIFT = 20
+STATUS_SATURATED_SHIFT = 24
 STATUS_W1C = 0x000FFF1C
 STATUS_CLIPPED = 0xF << STATUS_CLIPPED_SHIFT
+STATUS_SATURATED = 0xF << STATUS_SATURATED_SHIFT
 
 # COMMAND fields
 COMMAND_START = 1 << 2
@@ -66,9 +71,11 @@ def command(context, start=False, decode_mask=None):
 
 
 class Block:
-    def __init__(self, list_size=8, tie_agree_first=False):
+    def __init__(self, list_size=8, tie_agree_first=False, saturation_flags=False):
         self.list_size = list_size
         self.tie_agree_first = tie_agree_first
+        self.saturation_flags = saturation_flags
+        self.w1c = STATUS_W1C | (STATUS_SATURATED if saturation_flags else 0)
         self.banks = Banks()
         self.reset()
 
@@ -89,7 +96,7 @@ class Block:
         if address == ADDR_COMMAND:
             return self._command(data)
         if address == ADDR_STATUS:
-            self.status &= ~(data & STATUS_W1C)
+            self.status &= ~(data & self.w1c)
             return []
         for context in range(CONTEXTS):
             if address == addr_ctx_config(context):
@@ -179,6 +186,8 @@ class Block:
             flips = self.mask.flip_bits(word)
             if self.banks.accumulate_beat(context, word, values, flips, outcome.take):
                 self.status |= 1 << (STATUS_CLIPPED_SHIFT + context)
+                if self.saturation_flags:
+                    self.status |= 1 << (STATUS_SATURATED_SHIFT + context)
         return True
 
     @property
@@ -186,9 +195,9 @@ class Block:
         return self.input.current is not None
 
 
-def execute(words, list_size=8, tie_agree_first=False):
+def execute(words, list_size=8, tie_agree_first=False, saturation_flags=False):
     """Run case words; returns the expected results and the values of every READ."""
-    block = Block(list_size, tie_agree_first)
+    block = Block(list_size, tie_agree_first, saturation_flags)
     results = []
     reads = []
     position = 0
