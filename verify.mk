@@ -13,6 +13,7 @@ model-test:
 # Rewrite the test cases from the model
 cases:
 	python3 model/make_cases.py
+	python3 model/make_cases.py --tie-agree-first --saturation-flags --out tests/cases/a1
 
 # Run the testbench on the RTL through the sign-off command
 bench:

@@ -108,8 +108,8 @@ covers it. A row whose cover is still open says so.
      - A 20 um spare grid gave 0.6% of cell area.
      - minor
      - Pitch derived from 2% of cell area, about 11 um.
-     - ``make check-spares``: spacing 12.7 um passes, area share 1.83%
-       misses (listed in ``signoff/pending``)
+     - ``make check-spares``: 144 clusters sized for the routed cell area,
+       2.41% of it, spacing 11.2 um
 
 Review of the changed architecture
 ----------------------------------
@@ -177,6 +177,77 @@ only the requirements and the changed plan. Findings C2 and C5 stand open.
      - minor
      - None needed. Those two crossings are plain two-stage bit
        synchronizers of the already synchronized resets, made of scan flops
-       in the chains. Only the four flops of the two reset synchronizers are
-       off the chains.
+       in the chains. Since S4 the reset synchronizers are plain scan flops
+       on the chains as well.
      - scan chain check (chain membership)
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements gave five more cases.
+Each was turned into a directed test or check and run on the design of
+commit 4d7c444 before any change. Four failed there and were fixed at their
+cause. The third held, because signals were already kept off M1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - A START of context 0 during a DECODE of context 0 cleared the banks
+       between two hypotheses' loads, so the later hypotheses decoded cleared
+       words or the next cell's LLRs and were queued as results of the old
+       command, one of them with ``res_crc_ok`` = 1.
+     - serious
+     - The combiner holds a start of the context that the decoder serves
+       while the decoder still owes a load of its command. Each hypothesis
+       takes its scrambling bits with its load. ``clear_busy`` stays set
+       meanwhile, and firmware waits for it before sending the new cell.
+     - testbench run ``test=orderings`` (START during a decode, every result
+       of the old cell, ``clear_busy`` until the last load)
+   * - S2
+     - A decode before any SSB, or of blanked SSBs, gave the all-zero path,
+       which passes CRC24C because the CRC has no initial value: one
+       hypothesis returned ``res_crc_ok`` = 1 with metric 0.
+     - serious
+     - The decoder notes during the load whether any channel LLR is nonzero
+       and clears ``crc_ok`` otherwise. The model does the same.
+     - testbench run ``test=saturate`` (a just-started and a blanked
+       context, every result with ``res_crc_ok`` = 0)
+   * - S3
+     - A signal wired on M1 (a tie-off or a net that A1 cuts) would make the
+       A1 XOR through M1 non-empty or short two drivers.
+     - moderate
+     - None needed. Signals route on M2 to M7 and M1 holds only cell shapes
+       and VIA12 enclosures inside the pins. A1 routes its changed nets on M2
+       and above and keeps every other wire.
+     - ``make check-signal-layers`` (0 M1 wires), A1 XOR of the base layers
+       and M1
+   * - S4
+     - The reset synchronizers asserted asynchronously, so ``llr_ready``,
+       ``res_valid`` and the synchronous-reset inputs of running registers
+       changed between clock edges, inside their neighbours' setup window.
+     - serious
+     - Both synchronizers sample the reset pin on every edge. A reset pin is
+       held at least four cycles of its clock, with the clock running.
+     - every testbench run (port outputs change only at their clock's rising
+       edges), ``test=core_reset`` and ``test=reg_reset`` (pins asserted
+       mid-cycle)
+   * - S5
+     - A DECODE request held high through a register-port reset was taken
+       again after the reset, so the decode ran twice and
+       ``decode_rejected`` was set. Waiting for a rising edge instead would
+       hang the initiator.
+     - moderate
+     - The port drops a request that is high when its reset asserts and
+       takes the next only after ``reg_req`` has been low. The initiator must
+       withdraw an outstanding request at that reset. ``reg_ack`` follows
+       ``reg_req``, so a request withdrawn in the reset's first edges gets
+       no acknowledge.
+     - testbench run ``test=reg_reset`` (held requests before and after the
+       acknowledge, an access in the first cycle after)
