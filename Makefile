@@ -28,6 +28,7 @@ LAYOUT_ENV := FLOW_DIR=$(BUILD) NETLIST=$(NETLIST)
 include tools/tools.mk
 include verify.mk
 include checks/checks.mk
+include eco/eco.mk
 
 .PHONY: flow synth floorplan global spares scan place cts route eco finish layout views picture ci-flow check-floorplan clean-flow FORCE
 
