@@ -2,16 +2,16 @@ name,figure,value
 pbch_decoder,bench_decode_cycles,5730
 pbch_decoder,bench_idle_end_ns,21065
 pbch_decoder,bench_idle_start_ns,1066
-pbch_decoder,cell_area_um2,7895.14
+pbch_decoder,cell_area_um2,7853.59
 pbch_decoder,core_area_um2,25139.1
 pbch_decoder,die_area_um2,25834.7
-pbch_decoder,excepted_endpoints,156
+pbch_decoder,excepted_endpoints,152
 pbch_decoder,exceptions,14
-pbch_decoder,hold_slack_ns,0.005109
+pbch_decoder,hold_slack_ns,0.003459
 pbch_decoder,max_delays_ns,1.25
 pbch_decoder,period_ns,1.25
-pbch_decoder,power_mw,39.3467
-pbch_decoder,setup_slack_ns,0.095829
-pbch_decoder,synth_cells,39436
-pbch_decoder,timed_endpoints,42592
-pbch_decoder,wire_length_um,387351
+pbch_decoder,power_mw,39.3464
+pbch_decoder,setup_slack_ns,0.084194
+pbch_decoder,synth_cells,39471
+pbch_decoder,timed_endpoints,42749
+pbch_decoder,wire_length_um,369872
