@@ -145,6 +145,22 @@ $(VIEWS): $(BUILD)/views/inputs.sha
 	  VIEW_CORNER=$$corner $(LAYOUT_ENV) $(LAYOUT) flow/views.tcl 2>&1 | tee $(@D)/log_$$corner.txt || exit 1; \
 	done
 
+# Hand-off
+# Both revisions' databases, DEF, GDS and views, with A1's spare-cell map and XOR result,
+# gathered in one folder with a list of checksums.
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: $(VIEWS) $(A1_VIEWS) $(A1_XOR)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/a0 $(HANDOFF)/a1
+	cp $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).def $(GDS) $(BUILD)/views/$(DESIGN).* $(BUILD)/views/$(DESIGN)_*.lib \
+	  $(BUILD)/views/$(DESIGN)_*.spef $(HANDOFF)/a0/
+	cp $(A1_FINAL) $(A1_DIR)/final/$(DESIGN).def $(A1_GDS) $(A1_DIR)/views/$(DESIGN).* $(A1_DIR)/views/$(DESIGN)_*.lib \
+	  $(A1_DIR)/views/$(DESIGN)_*.spef $(A1_DIR)/spare_cells.csv $(A1_XOR) $(HANDOFF)/a1/
+	cd $(HANDOFF) && find a0 a1 -type f | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
+
 # Layout picture for the README
 doc/layout.png: $(GDS) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE=$@ openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(BUILD)/final/picture_log.txt

@@ -30,7 +30,10 @@ early: ci-flow
 # Everything CI runs on a landing
 ci: model-test function early
 
-# Every stage from the sources to GDS and the views, then sign-off and the own checks
-signoff: layout views
+# Every stage from the sources to GDS and the views, the A1 respin with its XOR, then sign-off
+# of both revisions, the own checks and the hand-off folder
+signoff: layout views a1 a1-views
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(THREADS)
+	signoff run signoff/$(DESIGN)_a1.toml --out $(SIGNOFF_OUT)/$(DESIGN)_a1 -j $(THREADS)
 	$(MAKE) checks
+	$(MAKE) handoff

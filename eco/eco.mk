@@ -84,3 +84,17 @@ $(A1_XOR): $(A1_GDS) $(A0_DIR)/$(DESIGN).gds eco/xor_layers.py
 	THREADS=$(THREADS) klayout -b -rd first=$(A0_DIR)/$(DESIGN).gds -rd second=$(A1_GDS) -rd result=$@.new \
 	  -r eco/xor_layers.py 2>&1 | tee $(A1_DIR)/xor_log.txt
 	mv $@.new $@
+
+# Hand-off views of A1, made as A0's are
+A1_VIEWS := $(A1_DIR)/views/$(DESIGN).lef
+
+.PHONY: a1-views
+a1-views: $(A1_VIEWS)
+
+$(A1_DIR)/views/inputs.sha: $(A1_GDS) FORCE
+	$(call stamp,$(A1_FINAL) flow/config.tcl flow/views.tcl constraints/func.sdc $(LAYOUT_FILES))
+
+$(A1_VIEWS): $(A1_DIR)/views/inputs.sha
+	for corner in fast typical slow; do \
+	  VIEW_CORNER=$$corner $(A1_LAYOUT_ENV) $(LAYOUT) flow/views.tcl 2>&1 | tee $(@D)/log_$$corner.txt || exit 1; \
+	done
