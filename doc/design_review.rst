@@ -82,8 +82,8 @@ covers it. A row whose cover is still open says so.
      - Kept per-context clip set pulses and clear strobes, four reserved
        status bits, spare flops near the register block on free-running
        leaves, set wins over clear.
-     - A1 record, open until the respin; the kept nets are in A0 and were
-       kept through sign-off's equivalence
+     - A1 respin (``doc/respin.rst``): the flags took 21 spare cells,
+       their flops on free-running leaves beside the register block
    * - R9
      - Two eight-input sorts and a cut missed the two cycles at SS by 921 ps
        in RVT.
@@ -117,7 +117,7 @@ Review of the changed architecture
 The decoder's partial sums, the number of LLR update units, the clock gating,
 the reset bypass and the decoder SRAM placement changed after the first
 synthesis. The changed plan was reviewed in the same way, by a reviewer given
-only the requirements and the changed plan. Findings C2 and C5 stand open.
+only the requirements and the changed plan.
 
 .. list-table::
    :header-rows: 1
@@ -143,17 +143,18 @@ only the requirements and the changed plan. Findings C2 and C5 stand open.
        read select folds away, A1 needs about 31 gates.
      - moderate
      - The STATUS read select is a kept net (``u_regs/status_read_select``)
-       and the clear strobes are kept, so A1 needs the flags (about 12
-       gates and 4 spare flops) and 4 AND terms into the read data. Open
-       until the A1 gate count is measured.
-     - A1 record, open
+       and the clear strobes are kept. Synthesis folded the read-data bits
+       into the capture gates, so each flag needs its own read term: A1 took
+       21 cells (4 flops, 8 NOR2, 8 AO22, 1 inverter), within 30.
+     - A1 respin (``doc/respin.rst``), proved equivalent to the patched RTL
    * - C3
      - A1 may have to change M1 wiring, breaking the empty XOR, if a hook
        net or a spare input is routed on M1.
      - moderate
      - Signals route from M2 up, so M1 holds only cell shapes and pins,
-       which the respin does not touch. Open until the XOR is run.
-     - A1 XOR of the GDS layers through M1, open
+       which the respin does not touch.
+     - A1 XOR of the base layers and M1 against A0: 0 differences on 20
+       layers (``doc/respin.rst``)
    * - C4
      - A register request forwarded just before a core reset is written into
        a register file held in reset and acknowledged during the reset.
@@ -168,8 +169,8 @@ only the requirements and the changed plan. Findings C2 and C5 stand open.
        clock gating throughout. Decision, metric and queue flops are clocked
        on every decoder cycle.
      - moderate
-     - Infer fine gates in synthesis and connect their test enables to
-       ``scan_en`` before stitching. Open.
+     - Synthesis infers fine gates (903 of them) and their test enables are
+       connected to ``scan_en`` before stitching.
      - scan shift check through every chain; idle power check
    * - C6
      - The plan would need eight asynchronous-reset flops if the resets

@@ -88,14 +88,14 @@ The figures below are from sign-off, as the mean arrival at the registers.
 =========  =======  =========  =======
 clock      slow     typical    fast
 =========  =======  =========  =======
-clk        297 ps   218 ps     173 ps
-reg_clk    160 ps   117 ps     94 ps
+clk        303 ps   222 ps     177 ps
+reg_clk    244 ps   175 ps     136 ps
 =========  =======  =========  =======
 
-Skew between registers on a path is 33 ps, and the largest clock pin slew at
-typical is 40 ps. The registers at the ports lie within 7 ps of the mean
+Skew between registers on a path is 36 ps, and the largest clock pin slew at
+typical is 42 ps. The registers at the ports lie within 8.6 ps of the mean
 arrival of their clock. These figures are from the whole sign-off run of
-``runs/macro_clock_feed.rst``.
+``runs/review_cases_rebuild.rst``.
 
 Margins
 -------
@@ -119,9 +119,9 @@ macro pin track clearance           12, 15    nm outside and inside each pin edg
 
 Hold is repaired in both modes at the slow and fast corners together. The
 shift mode times ``clk`` and ``reg_clk`` as one, so its repair also pads the
-register port crossings, which the functional mode leaves out of hold. About
-5,700 hold buffers are added. About 3,300 of them sit on scan paths, and the
-rest before macro inputs and register data pins.
+register port crossings, which the functional mode leaves out of hold. In run
+11 of ``runs/runs.rst`` about 5,700 hold buffers were added, about 3,300 of
+them on scan paths and the rest before macro inputs and register data pins.
 
 The flow's own timing on extracted wires came within 2 ps of sign-off's on
 the layout of run 11 in ``runs/runs.rst`` (93.9 against 95.4 ps of setup
@@ -149,10 +149,32 @@ What the next level must allow for
 
 * The static drop limit of 2% per rail is shared between the levels, because
   their drops add. Fed over all of its M9 straps, the block drops 0.94% on VDD
-  and 0.82% on VSS at its workload power of 39.3 mW (typical corner, with the
+  and 0.83% on VSS at its workload power of 39.35 mW (typical corner, with the
   specification's estimate for each macro), so the level above has 1.06% and
-  1.18% left.
+  1.17% left.
 * The block's clock latency is the one in the table above. Balance the top's
   tree to it, and read hold from the fast model.
 * The abstract blocks M1 to M9 over the whole die, so the top routes no
   signal across the block.
+* Each reset pin must be held low for at least four cycles of its own clock,
+  with that clock running, because both resets are synchronized on both
+  edges. ``llr_ready`` and ``res_valid`` fall two or three ``clk`` edges after
+  ``rst_n`` falls, and ``reg_ack`` two or three ``reg_clk`` edges after
+  ``reg_rst_n`` falls.
+* The register port's initiator must drop an outstanding request when
+  ``reg_rst_n`` asserts. A request held high through that reset is never
+  served, and the port takes the next request only after ``reg_req`` has been
+  low.
+* Firmware must wait for ``STATUS.clear_busy`` to fall after a START before it
+  sends the new cell's SSBs into that context, because a START of the context
+  being decoded waits for the command's last load.
+
+Revisions
+---------
+
+A1 is a metal-only respin of A0 (``doc/respin.rst``). Both revisions ship
+and have the same die, pins, abstract and placement. Their timing models
+differ only on the paths of the rewired nets. ``make handoff`` puts both
+databases, DEF and GDS files and view sets in ``build/handoff/a0`` and
+``build/handoff/a1``, with A1's spare-cell map and its XOR against A0 and a
+list of checksums.

@@ -453,12 +453,13 @@ apart), so the A1 cases and flag checks separate the two revisions.
 
 The largest decode count was 5,730 cycles a hypothesis (limit 12,000), and
 DECODE_CYCLES read 5,722. All twelve runs were also made in a four-state
-simulator on the work tree's RTL, with the same verdicts. The coverage and
-mutant figures were taken with the bench before the checks above were added
-and have not been repeated: 99.8% of the RTL's lines and 99.6% of its
-branches, and 28 of 30 drawn mutants caught (16 of 20 in control logic) at
-the default seed. Runs from random register and memory contents and on a
-netlist have not been made with this bench.
+simulator on the work tree's RTL, with the same verdicts. The whole sign-off
+run of ``runs/review_cases_rebuild.rst`` repeated coverage, mutants and the
+gate-level runs with this bench: 99.8% of the RTL's lines and 99.6% of its
+branches, 28 of 30 drawn mutants caught (16 of 20 in control logic) at the
+default seed, the same six survivors as below, and all twelve runs passing on
+the synthesized and the final netlist from three random starts and from all
+ones.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

@@ -23,11 +23,14 @@ run    change                               reached     setup WNS   TNS     hold
 9      inferred clock gates                 route       +88 ps      0       +13 ps      0         0       not kept
 10     spare flops on trunks only           sign-off    +96 ps      0       +5 ps       0         0       14,155
 11     macro clocks fed one level up        sign-off    +95 ps      0       +7 ps       0         0       14,248
+12     review cases, spares for 2%          sign-off    +84 ps      0       +3.5 ps     0         0       14,114
 =====  ===================================  ==========  ==========  ======  ==========  ========  ======  ==========
 
 Runs 1 to 5 are recorded in ``route_macro_pins.rst``, runs 5, 7 and 8 in
 ``signoff_first_layout.rst``, runs 9 and 10 in ``clock_gating.rst`` and
-``signoff_gated_layout.rst``, and run 11 in ``macro_clock_feed.rst``. Before
+``signoff_gated_layout.rst``, run 11 in ``macro_clock_feed.rst`` and run 12 in
+``review_cases_rebuild.rst``. Run 13 is the A1 respin on the database of run
+12 (``respin_a1.rst``). Before
 them, the trial netlist was taken to detailed placement only
 (``placement_trial.rst``). The DRC figure of run 5 is sign-off's count on its
 deck (V6 spacing and M7 width in the power grid); the router itself left no
