@@ -308,8 +308,12 @@ foreach context {0 1 2 3} flop_rdata $read_flops gate $read_gates read_net $read
   set clear_net [find_net "u_regs/sticky_clear_strobe\[$context\]"]
 
   # Pick the flag's cells
-  set flag [take_spare {flop_a flop_b} [center $flop_rdata] "sticky flag $context" [plain [[$block findNet clk] getName]]]
-  lassign [take_pair [center $flag] "flag $context kept unless cleared" "flag $context next state"] keep_gate next_gate
+  # The flag and its next-state gates sit beside the clear strobe's driver, because the strobe
+  # comes from the address decode late in the cycle, while the flag's output has the whole
+  # cycle to reach the read data.
+  set clear_driver [[driver $clear_net] getInst]
+  set flag [take_spare {flop_a flop_b} [center $clear_driver] "sticky flag $context" [plain [[$block findNet clk] getName]]]
+  lassign [take_pair [center $clear_driver] "flag $context kept unless cleared" "flag $context next state"] keep_gate next_gate
   lassign [take_pair [center $gate] "flag $context read term" "STATUS bit $bit read data"] read_gate or_gate
   if {$select_inverter eq ""} {
     set select_inverter [take_spare {inv_a inv_b mux_inv} [center $read_gate] "status_read_select inverted"]

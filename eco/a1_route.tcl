@@ -18,6 +18,14 @@ foreach net [$block getNets] {
 }
 puts "a1 route: $changed nets to route"
 
+# Route the changed nets whole
+# The global router takes a net that already has wires as routed and leaves its new pins to
+# the detailed router without guides, which then runs over the held wires. Their wires are
+# therefore removed here, and every changed net is routed anew from its pins.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
 # Route the changed nets on the signal layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -verbose
