@@ -330,18 +330,32 @@ foreach context {0 1 2 3} flop_rdata $read_flops gate $read_gates read_net $read
   move_pin $keep_gate Y $kept
   set reset_net [nearest_net $reset_nets 0 [center $next_gate]]
   set clip_net [nearest_net $clip_nets 0 [center $next_gate]]
+
+  # Repeat the clip pulse across the die
+  # The clip copies stand by the combiner, about 90 um from the flag. A spare XOR2x2 with its
+  # other input on its tie net passes the pulse on, so that no x1 driver takes the long wire.
+  set clip_repeater [take_spare {xor} [center [[driver $clip_net] getInst]] "flag $context clip repeater"]
+  move_pin $clip_repeater A $clip_net
+  set clip_far [new_net a1_flag_${context}_clip]
+  move_pin $clip_repeater Y $clip_far
   set next [new_net a1_flag_${context}_next]
   move_pin $next_gate A1 $reset_net
-  move_pin $next_gate A2 $clip_net
+  move_pin $next_gate A2 $clip_far
   move_pin $next_gate B1 $reset_net
   move_pin $next_gate B2 $kept
   move_pin $next_gate Y $next
   move_pin $flag D $next
 
+  # Repeat the flag to the read data in the same way, away from the flop's scan output
+  set flag_repeater [take_spare {xor} [center $flag] "flag $context output repeater"]
+  move_pin $flag_repeater A $flag_n
+  set flag_far [new_net a1_flag_${context}_far]
+  move_pin $flag_repeater Y $flag_far
+
   # Wire the read term in front of the capture gate
   set term [new_net a1_flag_${context}_read]
   move_pin $read_gate A $select_n
-  move_pin $read_gate B $flag_n
+  move_pin $read_gate B $flag_far
   move_pin $read_gate Y $term
   set read_data [new_net a1_rdata_$bit]
   foreach iterm [$read_net getITerms] {
