@@ -122,8 +122,10 @@ ECO_SPEF := $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/F
 $(BUILD)/eco/inputs.sha: $(ROUTE) FORCE
 	$(call stamp,$(ROUTE) flow/config.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(ECO_SPEF) $(LAYOUT_FILES))
 
+# The stage copies the routed database when nothing misses, and the copy keeps its old date.
 $(ECO): $(BUILD)/eco/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(@D)/log.txt
+	touch $@
 
 # Fill, final database, DEF and GDS
 $(BUILD)/final/inputs.sha: $(ECO) FORCE
