@@ -51,12 +51,13 @@ tie rule                     1      one INVx1 whose input is already on its
                                     cluster's tie-low net, so its output is one.
                                     It drives ``tie_agree_first``, and A0's
                                     tie cell is taken off the net.
-saturation flags             21     per flag: one SDFHx1 holding the flag F, a
+saturation flags             29     per flag: one SDFHx1 holding the flag F, a
                                     NOR2 giving F and not clear, an AO22 giving
-                                    the next state, a NOR2 giving the read term
-                                    and an AO22 ORing it into the read data.
-                                    One INVx1 inverts the STATUS read select for
-                                    all four flags.
+                                    the next state, a NOR2 giving the read term,
+                                    an AO22 ORing it into the read data, and two
+                                    XOR2x2 repeating the clip pulse and F across
+                                    the die. One INVx1 inverts the STATUS read
+                                    select for all four flags.
 ===========================  =====  ==============================================
 
 The flags use these equations, where ``QN`` is the spare flip-flop's output
@@ -68,6 +69,12 @@ and ``reset_n`` the synchronized core reset:
 * term = NOR(select_n, QN), which is the STATUS read select and F,
 * read = AO22(old, old, term, term), which is the old read term of bit 24 + c
   or the flag.
+
+The clip pulse and the flag each cross about 90 um between the combiner, the
+clear strobe's driver and the read data. Each goes through a spare XOR2x2
+whose other input stays on its cluster's tie-low net, so that it passes the
+signal on with twice the drive of the x1 cells. Without them the long wires
+broke the 320 ps slew limit at the slow corner.
 
 The flag flip-flops keep their places in the scan chains, with their scan
 enable and their free-running clock leaf, so the chains do not change.
@@ -92,10 +99,16 @@ old read term of bit 24 + c     the input of the gate in front of
                                 from the flip-flop's own output
 ==============================  ====================================================
 
-Each flag's flip-flop is the free spare flip-flop nearest to its read-data
-capture flip-flop whose clock traces back to ``clk`` through buffers alone.
-The NOR2 and AO22 of the next state come from the nearest cluster that still
-has both, and so do those of the read term, nearest to the capture gate. The
+Each flag's flip-flop is the free spare flip-flop nearest to the driver of
+its clear strobe whose clock traces back to ``clk`` through buffers alone.
+The NOR2 and AO22 of the next state come from the cluster nearest to that
+driver that still has both, and those of the read term from the cluster
+nearest to the capture gate. The strobe comes from the address decode late
+in the cycle, and in A0 its driver stands about 90 um east of the read-data
+capture flip-flops. With the flag beside the capture flip-flop, that long
+wire lay on the strobe's path and the flags missed setup by up to 104 ps
+(``runs/respin_a1.rst``). The flag's own output, which is early, now makes
+the long run to the read data. The
 cells taken, with their A0 and A1 use, are listed in the spare-cell map.
 
 Method
@@ -113,9 +126,11 @@ The respin runs as five steps, each a make target of ``eco/eco.mk``.
    stub would come within 32 nm of wire it no longer joins. The script then
    writes a scratch DEF in which every other net is a special net, with its
    wires as fixed shapes.
-#. ``eco/a1_route.tcl`` routes the changed nets in the scratch design on M2 to
-   M7. The router loads their remaining wires and adds only what joins the new
-   pins, and it can neither move nor reroute the special nets.
+#. ``eco/a1_route.tcl`` removes the changed nets' wires in the scratch design
+   and routes those nets whole on M2 to M7. It can neither move nor reroute the
+   special nets. The global router takes a net that still has wires as routed,
+   so new pins far from a kept wire got no guide, and the detailed router then
+   ran them over held wires (49 violations). Routed whole, they closed.
 #. ``eco/a1_wires.py splice`` puts the routed nets back into the edited DEF,
    checks that each joins all its pins, and that every other net is the same
    text as in A0's DEF.
@@ -178,66 +193,70 @@ Sign-off of A1 is ``signoff run signoff/pbch_decoder_a1.toml``.
 Results
 -------
 
-These results are from A0's database of commit 4d7c444, which passed
-sign-off, and the respin of the same RTL.
+These results are from A0's database of run 12 (files of commit 1ba2b30),
+which passed sign-off, and the respin of commit 2eb2476.
 
-The edit took 22 spare cells from 9 clusters and moved 79 pins on 48 nets.
-The router joined 47 nets, with no rule violation. The cut removed 28 vias
-onto cell pins, and the router added the vias onto the new pins, so 41 nets
-changed vias on M1.
+The edit took 30 spare cells from 12 clusters and moved 92 pins on 56 nets.
+The router joined 55 nets, with no rule violation, and every other net is the
+same text as in A0's DEF. The cut removed 30 vias onto cell pins, and the
+router added the vias onto the new pins, so 48 nets changed vias on M1.
 
 The XOR of the two GDS files is empty on every base layer and on M1:
 
 ===============  =================  =================  ===
 layer            A0 shapes          A1 shapes          XOR
 ===============  =================  =================  ===
-fin              4,094,240          4,094,240          0
-Gate             1,252,137          1,252,137          0
-Active           207,849            207,849            0
-LIG, LISD, V0    4,564,479          4,564,479          0
-M1               1,664,366          1,664,387          0
+fin              4,098,950          4,098,950          0
+Gate             1,251,925          1,251,925          0
+Active           208,185            208,185            0
+LIG, LISD, V0    4,559,926          4,559,926          0
+M1               1,666,256          1,666,285          0
 every other      equal              equal              0
 ===============  =================  =================  ===
 
-The 21 more M1 shapes of A1 are the M1 enclosures of new vias, which lie
+The 29 more M1 shapes of A1 are the M1 enclosures of new vias, which lie
 inside the pins. The script was also seen to fail on a bad input: against a
 copy of A0's GDS with one 72 by 18 nm M1 shape added, it reported one
 differing M1 polygon and exited with 1.
 
-Sign-off of A1, with the same limits as A0, ran as three partial runs
-(``--only logic,layout``, ``--only timing`` and ``--only decks``):
+One whole sign-off run of ``signoff/pbch_decoder_a1.toml``, with the same
+locked limits as A0, gave SIGNOFF PASS with 29 checks passed
+(``runs/respin_a1.rst``, excerpt in ``runs/signoff/``). Antenna, rebuilt,
+levels and faults had nothing to judge, and record was written rather than
+compared. The bench ran its twelve runs with ``+a1=1`` on the A1 RTL, on the
+patched RTL's synthesis and on A1's final netlist.
 
 ==================================  =========================================
 check                               result
 ==================================  =========================================
-frozen                              passes: no cell added, moved or resized,
-                                    base layers, ports, pins, outline and
-                                    clock tree unchanged, and M1 unchanged
-                                    outside the 41 rewired nets
-equiv                               passes against the patched RTL's synthesis
-rtl, structure, crossings, size     pass
-placement, macros, grid, routing    pass
-slack, corners, clocks, sdc,        pass
-electrical, parasitics,
-constrained, exceptions
-lvs                                 passes
-drc                                 passes on the 57 of 285 windows that the
-                                    run drew, which need not hold the rewired
-                                    nets. The router's own check found no
-                                    violation over the whole layout.
-power, ir                           fail: the workload bench checks A0's
-                                    results
+frozen                              0 cells added, removed, resized or moved;
+                                    base layers, ports, pins, outline, clock
+                                    tree and M1 unchanged outside the 48 listed
+                                    nets; 55 nets rerouted
+equiv                               9,420 registers' next states, 89 outputs
+                                    and 2,560 macro inputs proved equal to the
+                                    patched RTL's synthesis
+bench, gatesim, coverage, mutants   pass (99.8% lines, 99.6% branches, 28 of
+                                    30 and 16 of 20 mutants)
+slack                               setup +38.5 ps at SS (a flag's next
+                                    state), hold +3.5 ps at FF
+electrical, clocks, sdc             pass
+ir, power                           0.94% / 0.83%, 39.34 mW on the A1
+                                    workload run
+drc, lvs                            pass
 ==================================  =========================================
 
 ================  ============  ============
 figure            A0            A1
 ================  ============  ============
-setup slack       95.4 ps       97.9 ps
-hold slack        6.8 ps        6.8 ps
-signal wire       386,249 um    386,756 um
-cell area         7,873.9 um2   7,873.9 um2
+setup slack       +84.2 ps      +38.5 ps
+hold slack        +3.5 ps       +3.5 ps
+signal wire       369,872 um    371,050 um
+cell area         7,853.6 um2   7,853.6 um2
+power             39.35 mW      39.34 mW
 ================  ============  ============
 
-Power and IR drop wait for the A1 test patch. The workload run of the bench
-checks every result against A0's model, and A1's tie rule changes some of
-them, so the run fails on the A1 netlist before it gives the activity.
+The A1 setup slack is A0's less what the flags add: their next state takes
+the clear strobe after the STATUS write decode, which in A0 ended at an
+unloaded gate. The worst flag path still runs through A0's INVx1 that
+drives all four clear strobes, which a metal-only change cannot resize.

@@ -24,6 +24,7 @@ run    change                               reached     setup WNS   TNS     hold
 10     spare flops on trunks only           sign-off    +96 ps      0       +5 ps       0         0       14,155
 11     macro clocks fed one level up        sign-off    +95 ps      0       +7 ps       0         0       14,248
 12     review cases, spares for 2%          sign-off    +84 ps      0       +3.5 ps     0         0       14,114
+13     A1 respin on run 12, 30 spares       sign-off    +38 ps      0       +3.5 ps     0         0       14,114
 =====  ===================================  ==========  ==========  ======  ==========  ========  ======  ==========
 
 Runs 1 to 5 are recorded in ``route_macro_pins.rst``, runs 5, 7 and 8 in
