@@ -82,8 +82,8 @@ covers it. A row whose cover is still open says so.
      - Kept per-context clip set pulses and clear strobes, four reserved
        status bits, spare flops near the register block on free-running
        leaves, set wins over clear.
-     - A1 respin (``doc/respin.rst``): the flags took 21 spare cells,
-       their flops on free-running leaves beside the register block
+     - A1 respin (``doc/respin.rst``): the flags took 29 spare cells,
+       their flops on free-running leaves
    * - R9
      - Two eight-input sorts and a cut missed the two cycles at SS by 921 ps
        in RVT.
@@ -144,8 +144,9 @@ only the requirements and the changed plan.
      - moderate
      - The STATUS read select is a kept net (``u_regs/status_read_select``)
        and the clear strobes are kept. Synthesis folded the read-data bits
-       into the capture gates, so each flag needs its own read term: A1 took
-       21 cells (4 flops, 8 NOR2, 8 AO22, 1 inverter), within 30.
+       into the capture gates, so each flag needs its own read term. A1 took
+       29 cells (4 flops, 8 NOR2, 8 AO22, 8 XOR2x2 as repeaters, 1 inverter),
+       within 30.
      - A1 respin (``doc/respin.rst``), proved equivalent to the patched RTL
    * - C3
      - A1 may have to change M1 wiring, breaking the empty XOR, if a hook
