@@ -31,7 +31,21 @@ Runs 1 to 5 are recorded in ``route_macro_pins.rst``, runs 5, 7 and 8 in
 ``signoff_first_layout.rst``, runs 9 and 10 in ``clock_gating.rst`` and
 ``signoff_gated_layout.rst``, run 11 in ``macro_clock_feed.rst`` and run 12 in
 ``review_cases_rebuild.rst``. Run 13 is the A1 respin on the database of run
-12 (``respin_a1.rst``). Before
+12 (``respin_a1.rst``).
+
+``make signoff THREADS=8`` was then run once from a clean clone of commit
+48a0405, with its build folder on another disk. It rebuilt runs 12 and 13
+from the sources, and their final DEF files matched the earlier ones byte for
+byte. The sign-off command gave SIGNOFF PASS on both configurations, with
+record comparing the figures against ``signoff.csv``::
+
+   SIGNOFF PASS pbch_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pbch_decoder_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The eight own checks then passed (``checks: 8 passed, 0 failed``, idle power
+12.2%), ``make handoff`` wrote 26 files, and make ended with exit status 0.
+
+Before
 them, the trial netlist was taken to detailed placement only
 (``placement_trial.rst``). The DRC figure of run 5 is sign-off's count on its
 deck (V6 spacing and M7 width in the power grid); the router itself left no
