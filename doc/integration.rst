@@ -97,6 +97,30 @@ typical is 42 ps. The registers at the ports lie within 8.6 ps of the mean
 arrival of their clock. These figures are from the whole sign-off run of
 ``runs/review_cases_rebuild.rst``.
 
+The worst slacks at sign-off, over both modes, are these. A1 differs from A0
+only on the rewired flag paths, which set its setup figure.
+
+========  ==================  ==================
+revision  setup (slow)        hold (fast)
+========  ==================  ==================
+A0        +84.2 ps            +3.5 ps
+A1        +38.5 ps            +3.5 ps
+========  ==================  ==================
+
+Sign-off times the flat layout one corner at a time, with its own extraction
+of the routed wires, 5% on-chip variation and the clock uncertainties of the
+constraints (40 ps setup, 10 ps hold). The figures come from the whole
+sign-off runs of ``runs/review_cases_rebuild.rst`` (A0) and
+``runs/respin_a1.rst`` (A1). The views are timed in the same way from the
+final database, one corner in each session, with the flow's own extraction
+and the functional constraints without ``set_driving_cell``.
+
+The hold margin of 3.5 ps is thin. Flat timing at the next level can read
+hold inside a block a few picoseconds worse than the block alone, so time
+hold flat across the block as well as on the fast model. A hold miss on a
+path inside the block cannot be mended at the top, only by a change of the
+block's own layout.
+
 Margins
 -------
 
