@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: model-test cases bench function early ci signoff
+.PHONY: model-test cases bench function early ci signoff release
 
 # Check the model against its own references
 model-test:
@@ -31,9 +31,15 @@ early: ci-flow
 ci: model-test function early
 
 # Every stage from the sources to GDS and the views, the A1 respin with its XOR, then sign-off
-# of both revisions, the own checks and the hand-off folder
+# of both revisions, the own checks and the hand-off folder. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 signoff: layout views a1 a1-views
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(THREADS)
-	signoff run signoff/$(DESIGN)_a1.toml --out $(SIGNOFF_OUT)/$(DESIGN)_a1 -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(DESIGN)_a1.toml --out $(SIGNOFF_OUT)/$(DESIGN)_a1 -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 	$(MAKE) handoff
+
+# Release bars on both revisions, after make signoff
+release:
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release_$(DESIGN) -j $(THREADS)
+	signoff run signoff/$(DESIGN)_a1.toml --release --out $(SIGNOFF_OUT)/release_$(DESIGN)_a1 -j $(THREADS)
