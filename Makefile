@@ -164,8 +164,12 @@ handoff: $(VIEWS) $(A1_VIEWS) $(A1_XOR)
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
 
 # Layout picture for the README
-doc/layout.png: $(GDS) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE=$@ openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(BUILD)/final/picture_log.txt
+# Python with the klayout module draws it from the final DEF.
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+doc/layout.png: $(GDS) flow/picture.py
+	$(PICTURE_PYTHON) flow/picture.py $(BUILD)/final/$(DESIGN).def $@ $(PICTURE_LEFS) 2>&1 | tee $(BUILD)/final/picture_log.txt
 
 # Continuous integration
 # Runs through global placement and stitching, stops on unconstrained endpoints, constraints that
