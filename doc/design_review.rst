@@ -211,7 +211,8 @@ cause. The third held, because signals were already kept off M1.
        takes its scrambling bits with its load. ``clear_busy`` stays set
        meanwhile, and firmware waits for it before sending the new cell.
      - testbench run ``test=orderings`` (START during a decode, every result
-       of the old cell, ``clear_busy`` until the last load)
+       of the old cell, ``clear_busy`` until the last load, an SSB of the new
+       cell meanwhile dropped as a mismatch)
    * - S2
      - A decode before any SSB, or of blanked SSBs, gave the all-zero path,
        which passes CRC24C because the CRC has no initial value: one

@@ -93,12 +93,18 @@ opcode  word     fields
 0x08    DURING   [7:0] beat count. Placed after the beats of an SSB, it marks the
                  WRITE and READ words after it to be played while that SSB
                  streams, from the time that this many of its beats are taken
-0x09    AFTER    [31:16] result count, [15:0] cycles, [32] whole. Placed after a
-                 DECODE word and followed by one WRITE or one SSB, which is played
-                 this many cycles after the case's result of that count is taken.
-                 With [32] clear a second DECODE word of the same context follows,
-                 and both DECODEs are written as one command. With [32] set the
-                 DECODE is written as it is and the WRITE follows it in the model
+0x09    AFTER    [31:16] result count, [15:0] cycles, [32] whole, [33] ahead.
+                 Placed after a DECODE word and followed by one WRITE or one SSB,
+                 which is played this many cycles after the case's result of that
+                 count is taken. With [32] clear a second DECODE word of the same
+                 context follows, and both DECODEs are written as one command. With
+                 [32] set the DECODE is written as it is and the WRITE follows it in
+                 the model. With [33] also set an SSB follows, then READ, POLL or
+                 IDLE words, then one WRITE. The WRITE is played first, the SSB
+                 streams once it is acknowledged, and the words between follow.
+                 No result may be taken until 200 cycles after the SSB's last
+                 beat, and ``llr_ready`` must stay high from the acknowledge until
+                 then
 0x0A    POLL     [111:96] address, [63:32] mask, [31:0] value, [79:64] first and
                  [95:80] last result count. After the background write of an AFTER
                  word has been played, the register is read until the masked data
@@ -120,9 +126,9 @@ model skips the markers. This works because the interface document puts a
 START, a DECODE or a CTX_PERIOD write that meets an SSB after that SSB, an SSB
 or a START of another context that meets a decode after the hypothesis that
 is then being loaded or decoded, and a START of the decoded context after the
-whole command, so no expected result depends on a cycle count. A DURING group
-is played by a second process while the SSB streams, and the case goes on when
-both are done.
+whole command and after any SSB that arrives while it waits, so no expected
+result depends on a cycle count. A DURING group is played by a second process
+while the SSB streams, and the case goes on when both are done.
 
 Checks in every run
 -------------------
@@ -187,7 +193,9 @@ run                                                       what it drives and che
 ========================================================  ==============================================  ======
 ``+test=orderings +phase=9.3``                            requests that meet an SSB or a decode, see
                                                           below, one SSB decoded under all eight
-                                                          hypotheses, and a restart during a decode
+                                                          hypotheses, a restart during a decode, and
+                                                          an SSB of the new cell dropped while the
+                                                          restart waits
 ``+test=combine +stall=1 +phase=3.7``                     four periods of one cell, decoded after the
                                                           first and the fourth, with stream and result
                                                           backpressure
@@ -226,8 +234,10 @@ rule                                        run                  what it checks
 ==========================================  ===================  ==============================================
 START of the context of the decoder's       ``orderings``        every result of the DECODE is of the old cell,
 command waits for its last load                                  clear_busy stays set until the last hypothesis
-                                                                 is loaded, and a new cell streamed after it
-                                                                 falls decodes as itself
+                                                                 is loaded, an SSB of the new cell streamed
+                                                                 meanwhile is dropped as a mismatch, and the
+                                                                 new cell streamed after clear_busy falls
+                                                                 decodes as itself
 all-zero channel never passes               ``saturate``         a context restarted and decoded before any
                                                                  SSB, and one captured by blanked SSBs, give
                                                                  ``res_crc_ok`` 0 under the hypothesis whose
@@ -355,12 +365,17 @@ period 1                                                     after the next, whi
 DECODE of context 1 during its second SSB            1       both hypotheses include that SSB
 START of context 0 after the third of four           4       all four hypotheses decode the old words
 results, which meets the load of the last
-START of context 2 3,000 cycles into the first of    3       all five hypotheses decode the old cell.
-five hypotheses, then a POLL of STATUS until                 clear_busy must stay set until result 4
-clear_busy falls, then two SSBs of a new cell                of 5 has been taken and fall before
-(515) and a DECODE of it                                     result 5. The new cell streams while
-                                                             hypothesis 5 decodes, and its own DECODE
-                                                             passes under its hypothesis
+START of context 2 (cell 642) 3,000 cycles into      3       all five hypotheses decode the old cell.
+the first of five hypotheses, an SSB of a new cell           The early SSB of 515 is dropped before
+(515) streamed as soon as the START is                       result 1: STATUS shows clear_busy and
+acknowledged, then a POLL of STATUS until                    mismatch of context 2 without stray_beat,
+clear_busy falls, then two SSBs of the new cell              CTX_STATE(2) still holds cell 642 and
+and a DECODE of it                                           CTX_PERIOD(2) reads 4, and ``llr_ready``
+                                                             stays high. clear_busy must stay set until
+                                                             result 4 of 5 has been taken and fall
+                                                             before result 5. The new cell then
+                                                             streams while hypothesis 5 decodes, and
+                                                             its own DECODE passes under its hypothesis
 START of context 3 during an SSB of its own          1       CTX_STATE and CTX_PERIOD of a started
                                                              context, and the next first period
                                                              decodes alone
@@ -403,38 +418,44 @@ sign-off configuration must add ``+a1=1`` to every run.
 Results
 -------
 
-The runs below were made on the RTL with the restart, zero-channel and reset
-rules, LIST_SIZE 8, in a Verilator build of the bench like the sign-off
-command's. Together they take
-about 8.5 s of simulation. The sign-off command's bench check (design and bench
-groups only) gave the same verdicts in 10.5 s on a loaded machine.
+The runs below are the sign-off command's bench check (lock, design and bench
+groups) on the RTL with the restart, zero-channel and reset rules, LIST_SIZE
+8. Each time is the run's CPU time from its log, 10.4 s together. The build
+took most of the check's 217 s.
 
 ========================================================  =======  ========
 run                                                       result   time (s)
 ========================================================  =======  ========
-``+test=orderings +phase=9.3``                            pass     1.7
-``+test=combine +stall=1 +phase=3.7``                     pass     0.4
+``+test=orderings +phase=9.3``                            pass     2.1
+``+test=combine +stall=1 +phase=3.7``                     pass     0.3
 ``+test=contexts +phase=0``                               pass     0.3
 ``+test=periods +stall=1 +phase=6.1``                     pass     0.3
-``+test=flags +phase=8.85``                               pass     0.3
-``+test=missed +stall=1 +phase=1.9``                      pass     0.3
+``+test=flags +phase=8.85``                               pass     0.4
+``+test=missed +stall=1 +phase=1.9``                      pass     0.4
 ``+test=saturate +phase=4.45``                            pass     0.4
-``+test=workload``                                        pass     2.7
+``+test=workload``                                        pass     3.6
 ``+test=idle``                                            pass     0.1
 ``+test=core_reset +phase=2.35``                          pass     0.8
-``+test=reg_reset +phase=5.55``                           fail     0.6
-``+test=basic +backlog=1 +stall=1 +phase=7.15 +seed=2``   pass     0.7
+``+test=reg_reset +phase=5.55``                           pass     0.7
+``+test=basic +backlog=1 +stall=1 +phase=7.15 +seed=2``   pass     0.8
 ========================================================  =======  ========
 
-The register-port reset run fails because ``reg_ack`` rises for one
-``reg_clk`` cycle at the first or second edge after ``reg_rst_n`` falls,
-although ``reg_req`` fell with the reset. It does so three times: in phase 2
-(the sample at 2,080.55 ns, one edge into the reset) and in phase 3 for resets
-2 and 3 edges into the write. The interface document says that such an
-acknowledge is not delivered. Its two held-request phases pass.
+The same twelve runs also pass in a four-state simulator on the same RTL.
 
-The same runs on the RTL before the restart, zero-channel and reset rules
-(commit 4d7c444) fail in four places, one for each rule:
+The checks of the SSB that meets a waiting START were tried on a copy of the
+RTL whose input unit skips the mismatch check of a context with a START
+pending, so that the early SSB of cell 515 is accepted into the old state of
+context 2. The orderings run then fails with seven errors. Right after the SSB,
+CTX_STATE(2) reads ``07010682`` instead of ``0f010682`` and CTX_PERIOD(2)
+reads 5 instead of 4. Results 19 and 20 (hypotheses 1 and 3, loaded after the
+SSB) give metrics 1,941 and 4,363 instead of 696 and 4,477, the second also
+with another payload. The poll for clear_busy with mismatch(2) never matches,
+and the later STATUS reads fail in turn. The bench without this case passes
+all twelve runs on that copy.
+
+The bench as it stood before the early SSB was added failed in four places on
+the RTL before the restart, zero-channel and reset rules (commit 4d7c444), one
+for each rule:
 
 * ``orderings``: clear_busy read 0 after 17 results, before result 21, and
   results 19 to 22 decoded cleared words or the new cell's.
@@ -445,21 +466,20 @@ The same runs on the RTL before the restart, zero-channel and reset rules
 * ``reg_reset``: the DECODE held through the reset was served again after it,
   and STATUS read ``decode_rejected``.
 
-With the A1 RTL patch and ``eco/a1_tb.patch`` applied to a copy, the runs with
-``+a1=1`` give the same verdicts as the A0 runs above, the register-port reset
-run included. Without ``+a1`` the patched bench fails 11 of the 12 runs on the
+With the A1 RTL patch and ``eco/a1_tb.patch`` applied to a copy, the sign-off
+command's bench check passes all twelve runs with ``+a1=1``, in 11.4 s of
+simulation. Without ``+a1`` the patched bench fails 11 of the 12 runs on the
 A1 RTL, and with it 11 of 12 on the A0 RTL (only ``idle`` cannot tell them
 apart), so the A1 cases and flag checks separate the two revisions.
 
 The largest decode count was 5,730 cycles a hypothesis (limit 12,000), and
-DECODE_CYCLES read 5,722. All twelve runs were also made in a four-state
-simulator on the work tree's RTL, with the same verdicts. The whole sign-off
-run of ``runs/review_cases_rebuild.rst`` repeated coverage, mutants and the
-gate-level runs with this bench: 99.8% of the RTL's lines and 99.6% of its
-branches, 28 of 30 drawn mutants caught (16 of 20 in control logic) at the
-default seed, the same six survivors as below, and all twelve runs passing on
-the synthesized and the final netlist from three random starts and from all
-ones.
+DECODE_CYCLES read at most 5,722. The sign-off command's coverage and mutant
+checks, run with this bench, give 99.8% of the RTL's lines and 99.6% of its
+branches, and 28 of 30 drawn mutants caught (16 of 20 in control logic) at the
+default seed, with the six survivors below. The gate-level runs were not
+repeated with this bench. With the bench before the early SSB, the whole
+sign-off run of ``runs/review_cases_rebuild.rst`` passed all twelve runs on the
+synthesized and the final netlist from three random starts and from all ones.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -536,11 +556,6 @@ exercised:
 * An SSB that stops before its 108th beat with no new ``llr_first``, while a
   clear or a load waits for it. The cases cut SSBs short only with a new
   ``llr_first`` at once.
-
-* An SSB of another cell that arrives while a START of the decoded context
-  waits for the decoder's last load, which must be dropped as a mismatch.
-  The case format puts each word where the model takes it, and the model
-  runs the START at once.
 
 The interface document does not say whether a START or a decoder load runs
 first when both wait for the same SSB to end, so no case lets them meet.

@@ -12,7 +12,8 @@ from pathlib import Path
 import casefile
 from block import (
     ADDR_CAPABILITY, ADDR_COMMAND, ADDR_DECODE_CYCLES, ADDR_STATUS, COMMAND_DECODE,
-    STATUS_CLEAR_BUSY, STATUS_CLIPPED_SHIFT, STATUS_DECODER_BUSY, STATUS_W1C, Block,
+    STATUS_CLEAR_BUSY, STATUS_CLIPPED_SHIFT, STATUS_DECODER_BUSY, STATUS_MISMATCH_SHIFT, STATUS_STRAY_BEAT,
+    STATUS_W1C, Block,
     addr_ctx_config, addr_ctx_period, addr_ctx_state, command, execute,
 )
 from decoder import decode, known_bits
@@ -45,6 +46,10 @@ POLL = 0x0A
 # AFTER_RESULT flag: the DECODE before the marker is written whole, with no
 # second DECODE word after the marked write
 AFTER_WHOLE = 1 << 32
+
+# AFTER_RESULT flag: the marker is followed by an SSB, and the first WRITE after
+# that SSB is played ahead of it
+AFTER_AHEAD = 1 << 33
 
 # Acknowledge rules of a background access, in bits 66:64 of its WRITE word
 ACK_DURING_SSB = 1
@@ -268,6 +273,35 @@ class Case:
         for result in results:
             self.emit(casefile.expect_word(result))
         self.decode_pending = bool(results)
+        self.decodes += len(results)
+        self.results += results
+        return results
+
+    def decode_then_write_behind(self, context, hypothesis_mask, after, delay, address, data, rule, behind):
+        """A whole DECODE with one write raised as in decode_then_write, and an SSB behind that write.
+
+        behind() emits the SSB and any reads and polls, and runs them on the
+        model. The bench streams the SSB as soon as the write is acknowledged,
+        then plays the reads, while the model takes the SSB and the reads
+        before the write. This is where the interface document puts an SSB
+        that arrives while a START of the decoded context waits for the last
+        load, because that SSB meets the context's old state.
+        """
+        assert not self.block.ssb_in_progress
+        if self.decode_pending:
+            self.wait()
+        results = self.block.write(ADDR_COMMAND, command(context, decode_mask=hypothesis_mask))
+        self.emit(casefile.write_word(ADDR_COMMAND, command(context, decode_mask=hypothesis_mask)))
+        self.emit(casefile.word(AFTER_RESULT, AFTER_AHEAD | AFTER_WHOLE | (len(self.results) + after) << 16
+                                | delay))
+        self.decode_pending = bool(results)
+        behind()
+        assert not self.block.ssb_in_progress
+
+        self.block.write(address, data)
+        self.emit(casefile.write_word(address, data) | rule << 64)
+        for result in results:
+            self.emit(casefile.expect_word(result))
         self.decodes += len(results)
         self.results += results
         return results
@@ -644,8 +678,9 @@ def case_orderings(list_size):
                               "START and a START with DECODE while a start is pending, a",
                               "CTX_PERIOD write and a DECODE during an SSB of their context,",
                               "STARTs of the decoded context during its last load and during",
-                              "its first hypothesis, a new cell after the second, an SSB",
-                              "during a decode of its context, and an SSB of context 3 cut short."],
+                              "its first hypothesis, a new cell dropped while the second waits",
+                              "and accepted after it, an SSB during a decode of its context,",
+                              "and an SSB of context 3 cut short."],
                 list_size)
     first = Cell(121, 2, 4, 0x2E6, 0, rng, amplitude=24, sigma=14)
     second = Cell(333, 5, 8, 0x15A, 0, rng, amplitude=24, sigma=14)
@@ -699,16 +734,29 @@ def case_orderings(list_size):
 
     case.comment("START of context 2 3,000 cycles into the first of five hypotheses. It waits,")
     case.comment("with clear_busy set, until the last one is loaded, so every result is of the")
-    case.comment("old cell. A new cell then streams into context 2 once clear_busy has fallen.")
+    case.comment("old cell. An SSB of the new cell streamed while it waits meets the old state")
+    case.comment("and is dropped as a mismatch. The new cell streams again once clear_busy has fallen.")
     mask = 0x3B
     count = bin(mask).count("1")
     before = len(case.results)
-    check_expected(case, third, 2, case.decode_then_write(2, mask, 0, 3000, ADDR_COMMAND, command(2, start=True),
-                                                          ACK_BEFORE_RESULT))
+    newcomer = Cell(515, 3, 4, 0x2D0, 0, random.Random(910), amplitude=24, sigma=14)
+    mismatch = 1 << (STATUS_MISMATCH_SHIFT + 2)
+
+    def early_ssb():
+        assert not case.ssb(2, newcomer, newcomer.llrs(0)), "orderings: the early SSB of the new cell was accepted"
+        case.read(addr_ctx_state(2))
+        case.read(addr_ctx_period(2))
+        case.poll(ADDR_STATUS, STATUS_CLEAR_BUSY | mismatch | STATUS_STRAY_BEAT, STATUS_CLEAR_BUSY | mismatch,
+                  earliest=before, latest=before + 1)
+
+    check_expected(case, third, 2, case.decode_then_write_behind(2, mask, 0, 3000, ADDR_COMMAND,
+                                                                 command(2, start=True), ACK_BEFORE_RESULT,
+                                                                 early_ssb))
     case.poll(ADDR_STATUS, STATUS_CLEAR_BUSY, 0, earliest=before + count - 1, latest=before + count)
+    value = case.status()
+    assert value & (mismatch | STATUS_STRAY_BEAT) == mismatch, "orderings: the early SSB left the wrong flags"
     case.read(addr_ctx_state(2))
     case.read(addr_ctx_period(2))
-    newcomer = Cell(515, 3, 4, 0x2D0, 0, random.Random(910), amplitude=24, sigma=14)
     case.ssb(2, newcomer, newcomer.llrs(0))
     case.ssb(2, newcomer, newcomer.llrs(1))
     mask = (1 << newcomer.hypothesis) | (1 << (newcomer.hypothesis ^ 6))
