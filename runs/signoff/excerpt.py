@@ -4,7 +4,7 @@
 import json
 import sys
 
-FIGURES = ["setup_slack_ns", "hold_slack_ns", "cell_area_um2", "core_area_um2", "power_mw",
+FIGURES = ["setup_slack_ns", "hold_slack_ns", "cell_area_um2", "core_area_um2", "die_area_um2", "power_mw",
            "bench_decode_cycles", "lines_percent", "branches_percent", "mutants_percent",
            "control_mutants_percent", "cells_added", "cells_removed", "cells_resized",
            "cells_moved", "nets_rerouted"]
