@@ -254,3 +254,44 @@ cause. The third held, because signals were already kept off M1.
        no acknowledge.
      - testbench run ``test=reg_reset`` (held requests before and after the
        acknowledge, an access in the first cycle after)
+
+Review of the release candidate
+-------------------------------
+
+A review of what had landed, before release 1.0, gave three findings. None
+changed the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The README's layout picture showed signal routing over everything,
+       so banks, decoder SRAMs, clock gates, unit regions and pin sides could
+       not be told apart at the README's width.
+     - minor
+     - The picture is drawn from the final DEF with routing left out, macros
+       outlined and labelled by group, standard cells shaded by top-level
+       unit, the coarse clock gates marked and the pin sides named.
+     - ``make picture``
+   * - V2
+     - An SSB of another cell arriving while a START of the decoded context
+       waits was specified as dropped, but no test drove it.
+     - moderate
+     - None needed in the design. The directed case passed on the RTL as it
+       stood, and fails on a copy that accepts the early SSB.
+     - testbench run ``test=orderings``
+   * - V3
+     - The integration notes gave the block's hold margin only as the flow's
+       repair setting, while a top reads hold inside a block a few ps worse
+       in flat timing.
+     - minor
+     - The notes give the sign-off slacks of both revisions (hold +3.5 ps at
+       the fast corner) beside the clock latency, and say how the views were
+       timed.
+     - integration notes, Clock tree
