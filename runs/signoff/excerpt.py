@@ -22,6 +22,7 @@ def main():
     print(f"design {report['name']}, signoff {report['version']}")
     for name, check in report["checks"].items():
         print(f"{name:<12} {check['status']}")
+    print(f"release bars: {'yes' if report.get('release') else 'no'}")
     print(f"verdict: SIGNOFF {report['verdict']}")
     figures = dict(report.get("figures", {}))
     for check in report["checks"].values():
