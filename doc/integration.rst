@@ -109,9 +109,9 @@ A1        +38.5 ps            +3.5 ps
 
 Sign-off times the flat layout one corner at a time, with its own extraction
 of the routed wires, 5% on-chip variation and the clock uncertainties of the
-constraints (40 ps setup, 10 ps hold). The figures come from the whole
-sign-off runs of ``runs/review_cases_rebuild.rst`` (A0) and
-``runs/respin_a1.rst`` (A1). The views are timed in the same way from the
+constraints (40 ps setup, 10 ps hold). The figures come from the release
+runs of ``runs/release_1_0.rst``, and equal those of the whole sign-off runs
+of ``runs/review_cases_rebuild.rst`` (A0) and ``runs/respin_a1.rst`` (A1). The views are timed in the same way from the
 final database, one corner in each session, with the flow's own extraction
 and the functional constraints without ``set_driving_cell``.
 

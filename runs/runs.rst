@@ -25,6 +25,7 @@ run    change                               reached     setup WNS   TNS     hold
 11     macro clocks fed one level up        sign-off    +95 ps      0       +7 ps       0         0       14,248
 12     review cases, spares for 2%          sign-off    +84 ps      0       +3.5 ps     0         0       14,114
 13     A1 respin on run 12, 30 spares       sign-off    +38 ps      0       +3.5 ps     0         0       14,114
+14     release 1.0, clean clone of 9dfb278  release     +84 ps      0       +3.5 ps     0         0       14,114
 =====  ===================================  ==========  ==========  ======  ==========  ========  ======  ==========
 
 Runs 1 to 5 are recorded in ``route_macro_pins.rst``, runs 5, 7 and 8 in
@@ -50,3 +51,9 @@ them, the trial netlist was taken to detailed placement only
 (``placement_trial.rst``). The DRC figure of run 5 is sign-off's count on its
 deck (V6 spacing and M7 width in the power grid); the router itself left no
 marker there. Run 6 stopped at 22 router markers and was not judged.
+
+Run 14 is release 1.0 (``release_1_0.rst``). ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` rebuilt runs 12 and 13 in a clean clone of commit
+9dfb278 from the same RTL and scripts, and sign-off recorded the same
+figures. ``signoff run --release`` was then run on both configurations. Its
+row gives A0's figures. A1's are those of run 13.
