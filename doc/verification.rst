@@ -476,10 +476,10 @@ The largest decode count was 5,730 cycles a hypothesis (limit 12,000), and
 DECODE_CYCLES read at most 5,722. The sign-off command's coverage and mutant
 checks, run with this bench, give 99.8% of the RTL's lines and 99.6% of its
 branches, and 28 of 30 drawn mutants caught (16 of 20 in control logic) at the
-default seed, with the six survivors below. The gate-level runs were not
-repeated with this bench. With the bench before the early SSB, the whole
-sign-off run of ``runs/review_cases_rebuild.rst`` passed all twelve runs on the
-synthesized and the final netlist from three random starts and from all ones.
+default seed, with the six survivors below. In the release runs of
+``runs/release_1_0.rst``, the gate-level check passed all twelve runs with
+this bench on the synthesized and the final netlist of both revisions, from
+three random starts and from all ones (24 of 24 items each).
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
