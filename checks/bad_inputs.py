@@ -44,6 +44,18 @@ def scan_cut(netlist_path, out_path):
     write(out_path, netlist[:cut.start()] + ".SI(1'b0)" + netlist[cut.end():])
 
 
+def garbled_hold_cell(netlist_path, out_path):
+    """Drop the dot before the first pin of the first hold cell, so that its statement cannot be read."""
+    netlist = read(netlist_path)
+    start, end = cell_text(netlist, r"hold\d+")
+    cell = netlist[start:end]
+    if "(." not in cell:
+        sys.exit("bad input: the first hold cell has no named pin")
+    garbled = cell.replace("(.", "(", 1)
+    print(f"bad input: {garbled.split(',')[0].strip()}")
+    write(out_path, netlist[:start] + garbled + netlist[end:])
+
+
 def short_core(def_path, out_path):
     """Drop the rows of the top 15% of the core, so the same cells fill a smaller core."""
     text = read(def_path)
@@ -138,6 +150,7 @@ def main():
         "spare-inverter": lambda source, out: drop_spares(source, out, r"spare_60_inv_b"),
         "clock": early_clock,
         "m1-wire": m1_wire,
+        "hold-statement": garbled_hold_cell,
         "idle": toggling_idle,
     }
     if len(sys.argv) != 4 or sys.argv[1] not in makers:

@@ -28,7 +28,7 @@ CHECK_ACTIVITY_MODELS := $(addprefix $(CHECKS_DIR)/models/activity/,$(addsuffix 
 # $(call check_run,CHECK,LOG,SECONDS,COMMAND)
 check_run = mkdir -p $(dir $(2)); timeout $(3) env $(4) 2>&1 | tee $(2); echo "$(1): exit status $${PIPESTATUS[0]}" >> $(2)
 
-CHECK_NAMES := reset scan-shift utilization slvt-share spares signal-layers clock-tree idle-power
+CHECK_NAMES := reset scan-shift utilization slvt-share spares signal-layers clock-tree hold-cells idle-power
 
 .PHONY: checks $(addprefix check-,$(CHECK_NAMES)) check-always check-bad-inputs
 
@@ -128,6 +128,16 @@ check-clock-tree:
 	  CHECK_DESIGN=$(CHECK_DB) CHECK_CORNER=fast $(CHECK_ENV) $(CHECK_LAYOUT) checks/clock_tree.tcl)
 	$(CHECK_VERDICT) clock_tree $(CHECKS_DIR)/clock_tree/$(CHECK_STAGE)_slow.log $(CHECKS_DIR)/clock_tree/$(CHECK_STAGE)_fast.log
 
+# Hold-repair cells by the pins they end at
+CHECK_CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_HOLD_LIMITS ?= --max-total 3000 --max-scan-in 1000
+
+check-hold-cells: $(CHECK_NETLIST)
+	$(call check_run,hold_cells,$(CHECKS_DIR)/hold_cells/$(CHECK_STAGE).log,600,\
+	  python3 checks/hold_cells.py $(CHECK_HOLD_LIMITS) $(addprefix --lef ,$(CHECK_CELL_LEFS)) \
+	  --out $(CHECKS_DIR)/hold_cells/$(CHECK_STAGE).json $(CHECK_NETLIST))
+	$(CHECK_VERDICT) hold_cells $(CHECKS_DIR)/hold_cells/$(CHECK_STAGE).log
+
 # Activity runs of the top-level testbench on the netlist
 # Activity is recorded at clk edges only (625 ps apart at 800 MHz), which nearly halves the
 # run. A zero-delay net changes once between two edges, except where a testbench input
@@ -185,7 +195,8 @@ check-idle-power: $(CHECK_IDLE_ACTIVITY) $(CHECK_WORKLOAD_ACTIVITY)
 
 # Each check on a broken copy of its input, which it must fail
 # The copies come from the layout under check: its netlist, its DEF and the idle activity
-# of the last check-idle-power, which must have run first.
+# of the last check-idle-power, which must have run first. The hold-cell copy is checked
+# with limits that the unbroken netlist passes, so that only its garbled statement can fail it.
 CHECK_BAD := $(CHECKS_DIR)/bad
 CHECK_LAYOUT_DEF := $(CHECK_DB:.odb=.def)
 check_must_fail = if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-$(1) CHECK_STAGE=bad_$(1) $(2); \
@@ -200,6 +211,7 @@ check-bad-inputs: $(CHECKS_DIR)/netlist/$(CHECK_STAGE).v
 	python3 checks/bad_inputs.py spare-inverter $(CHECK_LAYOUT_DEF) $(CHECK_BAD)/spares.def
 	python3 checks/bad_inputs.py clock $(CHECK_LAYOUT_DEF) $(CHECK_BAD)/clock.def
 	python3 checks/bad_inputs.py m1-wire $(CHECK_LAYOUT_DEF) $(CHECK_BAD)/signal_layers.def
+	python3 checks/bad_inputs.py hold-statement $(CHECK_NETLIST) $(CHECK_BAD)/hold_cells.v
 	python3 checks/bad_inputs.py idle $(CHECK_ACTIVITY_DIR)/idle.saif $(CHECK_BAD)/idle.saif
 	$(call check_must_fail,reset,CHECK_NETLIST=$(CHECK_BAD)/reset.v)
 	$(call check_must_fail,scan-shift,CHECK_NETLIST=$(CHECK_BAD)/scan.v)
@@ -208,6 +220,8 @@ check-bad-inputs: $(CHECKS_DIR)/netlist/$(CHECK_STAGE).v
 	$(call check_must_fail,spares,CHECK_DB=$(CHECK_BAD)/spares.def)
 	$(call check_must_fail,clock-tree,CHECK_DB=$(CHECK_BAD)/clock.def)
 	$(call check_must_fail,signal-layers,CHECK_DB=$(CHECK_BAD)/signal_layers.def)
+	$(call check_must_fail,hold-cells,CHECK_NETLIST=$(CHECK_BAD)/hold_cells.v \
+	  CHECK_HOLD_LIMITS="--max-total 100000 --max-scan-in 100000")
 	$(call check_must_fail,idle-power,CHECK_POWER_DB=$(CHECK_POWER_DB) CHECK_IDLE_ACTIVITY=$(CHECK_BAD)/idle.saif \
 	  CHECK_WORKLOAD_ACTIVITY=$(CHECK_ACTIVITY_DIR)/workload.saif)
 	@echo "bad inputs: every check failed its bad input"
