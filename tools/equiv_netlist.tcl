@@ -3,7 +3,7 @@
 source flow/config.tcl
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
-read_db $flow_dir/scan/$design.odb
+read_db $flow_dir/$::env(EQUIV_STAGE)/$design.odb
 
 # Take scan_out off this copy, as off the reference
 set block [ord::get_db_block]

@@ -16,20 +16,24 @@ LAYOUT_FILES = tools/tools.mk
 # folder behind build/ with its inputs one level below. scan_out comes off both designs and
 # scan_en is held low, since stitching rewired every scan input. The reference keeps the x
 # values of the RTL, which the findings list, so golden_x is dont_care.
-EQUIV_DIR = $(BUILD)/equiv
+EQUIV_DIR = $(BUILD)/equiv/$(EQUIV_STAGE)
 EQUIV_LIBS = $(foreach vt,R L SL,$(foreach group,INVBUF_$(vt)VT_SS_nldm_220122.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
   $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 empty :=
 space := $(empty) $(empty)
 comma := ,
 
+# EQUIV_STAGE names the layout stage under check: scan after stitching, order after the scan
+# order follows the tree.
+EQUIV_STAGE ?= scan
+
 .PHONY: equiv
-equiv: $(SCAN)
+equiv: $(BUILD)/$(EQUIV_STAGE)/$(DESIGN).odb
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
-	EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v $(LAYOUT_ENV) $(LAYOUT) tools/equiv_netlist.tcl
+	EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v EQUIV_STAGE=$(EQUIV_STAGE) $(LAYOUT_ENV) $(LAYOUT) tools/equiv_netlist.tcl
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
