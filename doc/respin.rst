@@ -258,5 +258,107 @@ power             39.35 mW      39.34 mW
 
 The A1 setup slack is A0's less what the flags add: their next state takes
 the clear strobe after the STATUS write decode, which in A0 ended at an
-unloaded gate. The worst flag path still runs through A0's INVx1 that
-drives all four clear strobes, which a metal-only change cannot resize.
+unloaded gate. The worst flag path still runs through an INVx1 of A0 that
+drives a term shared by the four clear strobes, and a metal-only change
+cannot resize it.
+
+Worst setup path
+~~~~~~~~~~~~~~~~
+
+In the A1 sign-off run of release 1.0, the worst setup path in ``func`` at SS
+ends at the flag of context 1 (``spare_48_flop_a``) with +38.5 ps. It starts
+at the address register ``u_regs/access_addr[10]``, decodes the STATUS write
+and reaches the flag's next state through the clear strobe
+``u_regs/sticky_clear_strobe[1]``. Both flip-flops hang on the leaf
+``clknet_leaf_26_clk``. The launch clock reaches ``access_addr[10]`` at
+325.6 ps.
+
+The table gives each stage as the sign-off report does, so a stage's delay
+includes the wire into its cell. The net names are those of the same
+database. Stages 1 to 16 are A0 cells that A1 leaves as they are, and stages
+17 to 19 are spare cells that A1 takes.
+
+=====  ================================  =========  ======  =====  =====  ===  ======  ===============================
+stage  pin                               master     cell    delay  slew   fan  load    net driven
+                                                            (ps)   (ps)   out  (fF)
+=====  ================================  =========  ======  =====  =====  ===  ======  ===============================
+1      ``u_regs/access_addr[10]`` QN     SDFHx1 R   A0      100.6  54.6   3    2.52    ``_02163_``
+2      ``_45597_/Y``                     AND4x1 SL  A0      88.1   141.1  2    12.62   ``_14816_``
+3      ``_45598_/Y``                     AND2x2 R   A0      72.4   34.8   4    3.33    ``_14817_``
+4      ``_45601_/Y``                     AND5x1 L   A0      90.3   128.2  2    9.41    ``_14820_``
+5      ``_45602_/Y``                     INVx1 R    A0      53.6   48.7   3    1.83    ``_14821_``
+6      ``_45604_/Y``                     OR3x1 R    A0      71.7   47.6   5    3.42    ``_14823_``
+7      ``_45615_/Y``                     AND4x1 L   A0      27.7   15.4   2    1.08    ``_14834_``
+8      ``_45623_/Y``                     OA21x2 R   A0      37.4   14.2   1    0.51    ``_14842_``
+9      ``_45625_/Y``                     OA211x2 R  A0      54.4   26.4   3    1.64    ``_14844_``
+10     ``_45626_/Y``                     INVx1 R    A0      19.4   21.3   2    0.94    ``_14845_``
+11     ``_45627_/Y``                     OR2x2 R    A0      37.7   25.3   4    2.36    ``_14846_``
+12     ``_53303_/Y``                     INVx1 R    A0      27.2   33.5   5    2.78    ``_23272_``
+13     ``_53770_/Y``                     AND3x1 L   A0      63.7   97.8   13   10.69   ``_23740_``
+14     ``rebuffer2247/Y``                BUFx2 SL   A0      61.8   83.2   5    18.60   ``net2247``
+15     ``_71407_/Y``                     INVx1 R    A0      126.4  177.6  4    11.08   ``_42151_``, the shared term
+16     ``_71409_/Y``                     NOR2x1 R   A0      94.1   96.6   1    5.09    ``u_regs/sticky_clear_strobe[1]``
+17     ``spare_47_nor/Y``                NOR2x1 R   spare   28.7   34.9   1    0.65    ``a1_flag_1_kept``
+18     ``spare_47_mux/Y``                AO22x1 R   spare   69.1   78.4   1    4.65    ``a1_flag_1_next``
+19     ``spare_48_flop_a`` D             SDFHx1 R   spare   1.7    78.5                arrival 1,451.7 ps
+=====  ================================  =========  ======  =====  =====  ===  ======  ===============================
+
+The capture clock reaches ``spare_48_flop_a`` at 1,529.2 ps. Less 40 ps of
+uncertainty and 45.6 ps of setup, and with 46.6 ps of common-path
+pessimism given back, the data are required at 1,490.2 ps. The next worst
+path takes the same cells through the strobe of context 3, with +75.8 ps.
+
+Two A0 cells stand out. The STATUS write crosses about 95 um
+from its decode (``rebuffer2247`` at x = 80 um) to the four strobe drivers
+(x = 175 to 178 um). On the way, the INVx1 of stage 15 forms its inverse,
+the term that all four strobe drivers share, and drives 11.1 fF with it, so
+its output slews at 178 ps. The NOR2x1 of stage 16 drives nothing in A0. In
+A1 it drives the spare NOR2 of the flag's next state, a load of 5.1 fF.
+
+Hook drivers in A0
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 gives the drivers that A1's worst path goes through the size
+that A1's load needs, because the respin can only rewire them. The table
+lists every A0 net that A1 loads, apart from the spare clusters' tie nets.
+Its loads were read from the release 1.0 databases with the sign-off
+parasitics of the A0 and A1 runs at SS, and the slew is A1's worst at the
+driver.
+
+========================================  =========================  ====================  ====================================  ============  ===========
+hook net                                  A0 driver                  A0 load               A1 load                               A1 slew (ps)  release 1.1
+========================================  =========================  ====================  ====================================  ============  ===========
+``u_regs/sticky_clear_strobe[3:0]``       NOR2x1 R                   none                  1 pin, 2.2 to 5.1 fF                  68 to 109     NOR2x2 R
+shared term of the four strobes           INVx1 R                    4 pins, 11.0 fF       as in A0, on the flags' paths         178           INVx3 R
+``u_regs/status_read_select``             AND3x1 R                   6 pins, 3.7 fF        7 pins, 4.5 fF                        76            AND3x1 R
+clip(c), from ``u_combiner/evt_clip[c]``  INVx1 R                    1 pin, 0.4 fF         2 pins, 2.3 to 3.5 fF                 46 to 62      INVx1 R
+reset_n, the copy that A1 takes           INVx3 SL                   12 pins, 21.1 fF      20 pins, 33.4 fF                      146           INVx3 SL
+old read term of bit 24 + c               OR4x1, AO221x1 or INVx1 R  1 pin, 1.3 to 2.2 fF  2 pins, 2.3 to 5.4 fF                 38 to 85      as in A0
+QN of the four flag flip-flops            spare SDFHx1 R             1 pin, 0.6 to 1.0 fF  3 pins, 3.0 to 8.1 fF                 60 to 133     SDFHx1 R
+``u_decoder/u_select/tie_agree_first``    TIELOx1 R                  13 pins, 13.9 fF      13 pins, 16.7 fF, from a spare INVx1  constant      TIELOx1 R
+========================================  =========================  ====================  ====================================  ============  ===========
+
+Only the strobes and their shared term lie on a path that A1 makes tight.
+The other hooks keep about 150 ps of setup slack or more in A1, and their
+slews stay far below the 320 ps limit. ``tie_agree_first`` is constant,
+and in A1 a spare inverter drives it in place of A0's tie cell, so no A0
+size reaches it. The reset copy is a repair buffer, not a kept net, and A1
+picks whichever copy lies nearest.
+
+You set the sizes in ``hook_driver_sizes`` in ``flow/config.tcl``. Each
+entry names a net pattern, the size for the drivers of the nets that it
+matches and, where it has a second size, the size for the driver of the one
+input net that all those drivers share. After the clock tree is built, and
+before setup is repaired, the layout sources ``flow/hook_drivers.tcl``. It
+finds the strobes by their names, which come from the RTL and are kept
+through synthesis and layout, and finds the shared term as the one input
+common to their four drivers, since that net's name is made by synthesis.
+Each driver takes the named size in its own threshold flavour, and a driver
+that is already as large keeps its size. The script prints every swap and
+stops when a pattern matches no net, a net has no driver, the drivers share
+no single input, or a driver is of another function than its size. The
+placement that follows setup repair legalizes the larger cells.
+
+The strobes drive nothing in A0, so A0's own timing never reaches these
+cells and repair would never size them. A1's slack with these drivers is
+known only from the A1 sign-off run of release 1.1.

@@ -148,6 +148,12 @@ set clock_max_slew 60
 # buffer or inverter fed by a tie cell that drives more loads than this takes the x3 size.
 set constant_fanout_limit 16
 
+# A1 hook drivers
+# Sizes for the drivers of A1's hook nets, by net pattern, and for the term those drivers share.
+set hook_driver_sizes {
+  {u_regs/sticky_clear_strobe\[*\]} {NOR2x2 INVx3}
+}
+
 # Timing repair
 # The macros' inputs need about 50 ps of hold at every corner, which the repair meets from
 # the library. The margins cover the gap between estimated and extracted wires. Sign-off read
