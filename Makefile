@@ -18,6 +18,8 @@ SPARES := $(BUILD)/spares/$(DESIGN).odb
 SCAN := $(BUILD)/scan/$(DESIGN).odb
 PLACE := $(BUILD)/place/$(DESIGN).odb
 CTS := $(BUILD)/cts/$(DESIGN).odb
+ORDER := $(BUILD)/order/$(DESIGN).odb
+HOLD := $(BUILD)/hold/$(DESIGN).odb
 ROUTE := $(BUILD)/route/$(DESIGN).odb
 ECO := $(BUILD)/eco/$(DESIGN).odb
 FINAL := $(BUILD)/final/$(DESIGN).odb
@@ -30,7 +32,7 @@ include verify.mk
 include checks/checks.mk
 include eco/eco.mk
 
-.PHONY: flow synth floorplan global spares scan place cts route eco finish layout views picture ci-flow check-floorplan clean-flow FORCE
+.PHONY: flow synth floorplan global spares scan place cts order hold route eco finish layout views picture ci-flow check-floorplan clean-flow FORCE
 
 flow: place
 
@@ -41,6 +43,8 @@ spares: $(SPARES)
 scan: $(SCAN)
 place: $(PLACE)
 cts: $(CTS)
+order: $(ORDER)
+hold: $(HOLD)
 route: $(ROUTE)
 eco: $(ECO)
 finish: $(FINAL)
@@ -101,16 +105,30 @@ $(BUILD)/place/inputs.sha: $(SCAN) FORCE
 $(PLACE): $(BUILD)/place/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/detail_place.tcl 2>&1 | tee $(@D)/log.txt
 
-# Clock tree, with timing repair in both modes at the slow and fast corners
+# Clock tree, with slew and setup repair in both modes at the slow and fast corners
 $(BUILD)/cts/inputs.sha: $(PLACE) FORCE
 	$(call stamp,$(PLACE) flow/config.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_FILES))
 
 $(CTS): $(BUILD)/cts/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(@D)/log.txt
 
+# Scan order by clock tree, hook drivers and setup repair on the new scan loads
+$(BUILD)/order/inputs.sha: $(CTS) FORCE
+	$(call stamp,$(CTS) flow/config.tcl flow/scan_order.tcl flow/hook_drivers.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_FILES))
+
+$(ORDER): $(BUILD)/order/inputs.sha
+	$(LAYOUT_ENV) $(LAYOUT) flow/scan_order.tcl 2>&1 | tee $(@D)/log.txt
+
+# Hold repair in both modes at the slow and fast corners
+$(BUILD)/hold/inputs.sha: $(ORDER) FORCE
+	$(call stamp,$(ORDER) flow/config.tcl flow/hold.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_FILES))
+
+$(HOLD): $(BUILD)/hold/inputs.sha
+	$(LAYOUT_ENV) $(LAYOUT) flow/hold.tcl 2>&1 | tee $(@D)/log.txt
+
 # Global and detailed routing
-$(BUILD)/route/inputs.sha: $(CTS) FORCE
-	$(call stamp,$(CTS) flow/config.tcl flow/route.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_FILES))
+$(BUILD)/route/inputs.sha: $(HOLD) FORCE
+	$(call stamp,$(HOLD) flow/config.tcl flow/route.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_FILES))
 
 $(ROUTE): $(BUILD)/route/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/route.tcl 2>&1 | tee $(@D)/log.txt

@@ -30,10 +30,11 @@ early: ci-flow
 # Everything CI runs on a landing
 ci: model-test function early
 
-# Every stage from the sources to GDS and the views, the A1 respin with its XOR, then sign-off
-# of both revisions, the own checks and the hand-off folder. SIGNOFF_FLAGS=--record renews
+# Every stage from the sources to GDS and the views, the A1 respin with its XOR, equivalence of
+# the reordered chains with the RTL, then sign-off of both revisions, the own checks and the hand-off folder. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
 signoff: layout views a1 a1-views
+	$(MAKE) equiv EQUIV_STAGE=order
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/$(DESIGN)_a1.toml --out $(SIGNOFF_OUT)/$(DESIGN)_a1 -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks

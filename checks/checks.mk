@@ -12,7 +12,7 @@ CHECK_VERDICT := python3 checks/verdict.py
 CHECK_STAGE ?= $(if $(wildcard $(CHECK_FLOW)/final/pbch_decoder.odb),final,place)
 CHECK_DB ?= $(CHECK_FLOW)/$(CHECK_STAGE)/pbch_decoder.odb
 CHECK_FIRST_PLACEMENT ?= $(CHECK_FLOW)/global/pbch_decoder.odb
-CHECK_STITCH_LOG ?= $(CHECK_FLOW)/scan/log.txt
+CHECK_STITCH_LOG ?= $(CHECK_FLOW)/order/log.txt
 CHECK_NETLIST ?= $(CHECKS_DIR)/netlist/$(CHECK_STAGE).v
 CHECK_ENV = FLOW_DIR=$(CHECK_FLOW) NETLIST=$(CHECK_FLOW)/synth/pbch_decoder.v PLATFORM_DIR=$(PLATFORM_DIR)
 

@@ -163,6 +163,11 @@ set setup_margin 20
 set hold_margin 15
 set slew_margin 10
 
+# Hold delay cells
+# HB4xp67 gives about the hold delay of three BUFx2 (42 against 14 ps at FF, 1.4 fF) in half
+# their area. The delay cells are freed only for the repairs that pad hold.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # Routing
 # Global routing keeps a quarter of every signal layer's tracks for the detailed router, as
 # the platform does.

@@ -219,16 +219,14 @@ foreach inst [$block getInsts] {
   puts "cts: [$inst getName] drives a constant net of [expr {[llength [$output getITerms]] - 1}] pins and takes the x3 size"
 }
 
-# Repair slew, load, setup and hold in both modes
+# Repair slew, load and setup in both modes
 # scan_en is held by case analysis in both modes, so its buffer tree counts as constant and
-# gets no slew repair unless the functional value is lifted for it. The shift mode times clk
-# and reg_clk together, so its hold repair also covers the register port crossings and the
-# scan paths, which the functional mode leaves out.
+# gets no slew repair unless the functional value is lifted for it. Hold is repaired only after
+# the scan chains follow the tree.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -67,7 +67,9 @@ if {$setup_slack < $eco_setup_limit || $hold_slack < $eco_hold_limit} {
   repair_design -slew_margin $slew_margin
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $setup_margin
+  unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_delay_cells
   detailed_placement
   check_placement -verbose
 

@@ -5,14 +5,14 @@ set stage_dir $flow_dir/route
 set report_dir $stage_dir/reports
 file mkdir $report_dir
 
-# Read the clock tree for both modes at the slow and fast corners
+# Read the hold repair for both modes at the slow and fast corners
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach corner {slow fast} {
   foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
 }
 set_dont_use $dont_use_cells
-read_db $flow_dir/cts/$design.odb
+read_db $flow_dir/hold/$design.odb
 set_mode shift
 set_mode func
 foreach mode {func shift} {
@@ -38,13 +38,16 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair on global routes
-# The scan_en tree is freed for the slew repair as in the clock tree stage.
+# The scan_en tree is freed for the slew repair as in the clock tree stage. Setup and hold are
+# repaired in one call, with the delay cells freed for it: setup repair alone was taken back for
+# costing hold slack, which the hold stage had already brought down to its margin.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_delay_cells
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
