@@ -143,6 +143,12 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 60
 
+# Macro clocks
+# Pins of one clock gate within this distance share a spoke of the gate's macro branch.
+set macro_group_radius 30.0
+set macro_spoke_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
 # Constant nets
 # Repair leaves a net alone that a tie cell holds constant, but sign-off checks its slew. A
 # buffer or inverter fed by a tie cell that drives more loads than this takes the x3 size.
@@ -155,8 +161,8 @@ set hook_driver_sizes {
 }
 
 # Timing repair
-# The macros' inputs need about 50 ps of hold at every corner, which the repair meets from
-# the library. The margins cover the gap between estimated and extracted wires. Sign-off read
+# The macros' inputs need about 50 ps of hold at every corner, which their branch's lead and
+# the repair meet. The margins cover the gap between estimated and extracted wires. Sign-off read
 # 334 ps of slew where the flow's estimate had kept under the 320 ps limit, so slew repair
 # keeps 10% of every limit in hand.
 set setup_margin 20

@@ -26,6 +26,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # Move the coarse clock gates beside the root at the die centre
 set die [$block getDieArea]
@@ -80,120 +81,91 @@ foreach clock_port {clk reg_clk} {
   }
 }
 
-# Find the leaf drivers below each gated clock
-# A leaf driver is a tree buffer that clocks registers directly. The search stops at the
-# inferred clock gates, so that a macro never hangs behind a register group's own enable.
-proc leaf_drivers {net} {
-  set leaves {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} continue
-      set inst [$iterm getInst]
-      if {$iterm eq [$net getFirstOutput]} continue
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match *INV* $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
-        set leaf 1
-      }
-    }
-    if {$leaf} { lappend leaves [[$net getFirstOutput] getInst] }
-  }
-  return $leaves
-}
-
-# Hang each macro clock pin on the register tree
-# A buffer fed from the parent net of the nearest leaf driver takes each pin, so that the
-# macro sees the latency of the flip-flops around it.
-set hung {}
-set index 0
+# Clock the macros from a branch of their own
+# Each gate's macro clock pins get a root buffer beside the gate, fed from its output, a spoke
+# buffer beside the root for each group of pins within macro_group_radius, and a buffer at each
+# pin. Hung on the register tree instead,
+# next to the flip-flops, the macro buffers loaded its nets after it was balanced, so that the
+# combiner trunk's flip-flops came 9 ps later on average and spread over 33 ps instead of 20,
+# and the register files, clocked after the flip-flops that feed them, took over a thousand
+# hold cells for their 50 ps input hold. The branch clocks the macros ahead of those flip-flops.
+# Their write and read paths keep over 500 ps of setup slack.
+set gate_pins [dict create]
 dict for {macro pins} $macro_clocks {
   foreach pin $pins {
     lassign $pin iterm gated
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
-    set best 1e18
-    foreach leaf [leaf_drivers $gated] {
-      lassign [$leaf getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
-      if {$distance < $best} {
-        set best $distance
-        set nearest $leaf
-      }
-    }
-    set parent [[$nearest findITerm A] getNet]
-    set sink ""
-    foreach leaf_load [[[$nearest findITerm Y] getNet] getITerms] {
-      if {[[$leaf_load getMTerm] getName] eq "CLK" && ![string match ICG* [[[$leaf_load getInst] getMaster] getName]]} {
-        set sink [$leaf_load getInst]
-      }
-    }
-    set buffer [odb::dbInst_create $block [$nearest getMaster] macro_clock_buffer_$index]
-    set clock_net [odb::dbNet_create $block macro_clock_$index]
-    $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $clock_net
-    $iterm connect $clock_net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    lappend hung [list $buffer $iterm [$sink getName]/CLK $parent]
-    incr index
+    dict lappend gate_pins $gated $iterm
   }
+}
+set radius [ord::microns_to_dbu $macro_group_radius]
+set root_master [$db findMaster $clock_root_buffer]
+set spoke_master [$db findMaster $macro_spoke_buffer]
+set pin_master [$db findMaster $macro_clock_buffer]
+set index 0
+set branch_group 0
+set branch 0
+dict for {gated iterms} $gate_pins {
+  set gate [[$gated getFirstOutput] getInst]
+  set root [odb::dbInst_create $block $root_master macro_clock_root_$branch]
+  set branch_net [odb::dbNet_create $block macro_clock_branch_$branch]
+  $branch_net setSigType CLOCK
+  [$root findITerm A] connect $gated
+  [$root findITerm Y] connect $branch_net
+  lassign [$gate getLocation] gate_x gate_y
+  $root setLocation $gate_x [expr {$gate_y + [[$gate getMaster] getHeight]}]
+  $root setPlacementStatus PLACED
+
+  # Group the pins by location
+  set groups {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set found -1
+    for {set group 0} {$group < [llength $groups]} {incr group} {
+      lassign [lindex [lindex $groups $group] 0] anchor_x anchor_y
+      if {abs($anchor_x - $x) + abs($anchor_y - $y) <= $radius} {
+        set found $group
+        break
+      }
+    }
+    if {$found < 0} {
+      lappend groups [list [list $x $y $iterm]]
+    } else {
+      lset groups $found [concat [lindex $groups $found] [list [list $x $y $iterm]]]
+    }
+  }
+
+  # Give each group a spoke buffer beside the root, and each pin a buffer of its own
+  # One root buffer alone stretched its net over the die, and the groups came 73 ps apart. A
+  # buffer shared by the pins of a group drove them with 126 ps of slew at the slow corner.
+  foreach members $groups {
+    set spoke [odb::dbInst_create $block $spoke_master macro_clock_spoke_$branch_group]
+    set feed [odb::dbNet_create $block macro_clock_feed_$branch_group]
+    $feed setSigType CLOCK
+    [$spoke findITerm A] connect $branch_net
+    [$spoke findITerm Y] connect $feed
+    $spoke setLocation $gate_x [expr {$gate_y + 2 * [[$gate getMaster] getHeight]}]
+    $spoke setPlacementStatus PLACED
+    foreach member $members {
+      lassign $member x y iterm
+      set buffer [odb::dbInst_create $block $pin_master macro_clock_buffer_$index]
+      set clock_net [odb::dbNet_create $block macro_clock_$index]
+      $clock_net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $clock_net
+      $iterm connect $clock_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+    incr branch_group
+  }
+  puts "cts: [llength $iterms] macro clock pins of [$gate getName] on a branch of [llength $groups] spokes"
+  incr branch
 }
 global_connect
 detailed_placement
-
-# Size the macro clock buffers
-# Each buffer is tried on its parent net and, where a tree buffer drives that, on the net one
-# level up, in every clock buffer size. It keeps the feed and size whose arrival at the slow
-# corner comes nearest to that of the leaf's own flip-flops. From the parent alone the banks
-# at the far corners were clocked up to 30 ps after their flip-flops.
-set choices [dict create]
-foreach level {parent above} {
-  set tried {}
-  foreach entry $hung {
-    lassign $entry buffer iterm sink_pin parent
-    set feed $parent
-    if {$level eq "above"} {
-      set driver [[$parent getFirstOutput] getInst]
-      if {![string match BUF* [[$driver getMaster] getName]]} continue
-      set feed [[$driver findITerm A] getNet]
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $feed
-    lappend tried $entry
-  }
-  estimate_parasitics -placement
-  foreach entry $tried {
-    lassign $entry buffer iterm sink_pin parent
-    set name [$buffer getName]
-    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    set target [get_property [get_pins $sink_pin] arrival_max_rise]
-    foreach master $clock_buffers {
-      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
-      set offset [expr {abs([get_property [get_pins $pin_name] arrival_max_rise] - $target)}]
-      if {![dict exists $choices $name] || $offset < [lindex [dict get $choices $name] 0]} {
-        dict set choices $name [list $offset $master [[$buffer findITerm A] getNet]]
-      }
-    }
-  }
-}
-foreach entry $hung {
-  lassign $entry buffer iterm sink_pin parent
-  lassign [dict get $choices [$buffer getName]] offset master feed
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $feed
-  replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */$master] 0]
-}
-detailed_placement
-puts "cts: [llength $hung] macro clock pins hung on the register tree"
 
 # Time the ports against the built tree
 # The port budgets count from the registers' mean clock arrival, which the SDC can only find
@@ -207,7 +179,6 @@ read_sdc -mode shift $shift_sdc_file
 # Strengthen the drivers of wide constant nets
 # The inverter behind the kept tie_agree_first net drives 28 selection pins, and its slew
 # reached 343 ps at the slow corner against the library's 320 ps.
-set db [ord::get_db]
 foreach inst [$block getInsts] {
   if {![regexp {^(INV|BUF)x[0-9p]+_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> kind vt]} continue
   set input [[$inst findITerm A] getNet]
