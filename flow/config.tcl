@@ -108,13 +108,13 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Spare cells
-# The share counts against the final cell area, which the clock tree, hold buffers and timing
-# repair raise after the spare stage: 6,884 um2 at global placement became 7,895 um2 routed
-# (+14.7%), and spares sized on the first figure came to 1.83%. The stage therefore sizes for
-# the placed area times spare_area_growth. A cluster with its tie cell takes 1.37 um2, so about
-# 126 clusters over some 17,000 um2 of rows, a pitch near 11.5 um, under the 20 um limit.
+# The share counts against the final cell area, which the clock tree, hold cells and timing
+# repair raise after the spare stage: 6,880 um2 at global placement became about 7,540 um2
+# routed (+9.6%) with hold repaired by delay cells, against +14.7% before. The stage therefore
+# sizes for the placed area times spare_area_growth. A cluster with its tie cell takes 1.37 um2,
+# so about 113 clusters over some 17,000 um2 of rows, a pitch near 12 um, under the 20 um limit.
 set spare_share 0.02
-set spare_area_growth 1.25
+set spare_area_growth 1.12
 set spare_pitch_limit 20.0
 set spare_cells {
   nand NAND2x1_ASAP7_75t_R
