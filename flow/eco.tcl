@@ -41,19 +41,31 @@ if {[info exists ::env(ECO_PARASITICS)]} {
 }
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
-puts [format "eco: routed setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
+
+# Count slew misses with the test pins free
+# Case analysis holds scan_en and test_mode in both modes, so the nets that only they drive
+# count as constant and escape slew repair, but sign-off checks their slew. The inverter of
+# test_mode that selects both reset bypasses drove 100 um of wire at 380 ps.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set slew_misses [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts [format "eco: routed setup slack %.1f ps, hold slack %.1f ps, slew misses with the test pins free %d" \
+  $setup_slack $hold_slack $slew_misses]
 
 # Repair where the routed design misses
-if {$setup_slack < $eco_setup_limit || $hold_slack < $eco_hold_limit} {
+set repair_setup [expr {$setup_slack < $eco_setup_limit}]
+set repair_hold [expr {$hold_slack < $eco_hold_limit}]
+if {$repair_setup || $repair_hold || $slew_misses} {
 
-  # Note every net's pins and where they stand
+  # Note every net's pins, their cells' masters and where they stand
   proc net_pins {block} {
     set pins [dict create]
     foreach net [$block getNets] {
       if {[$net getSigType] in {POWER GROUND}} continue
       set entries {}
       foreach iterm [$net getITerms] {
-        lappend entries "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+        set inst [$iterm getInst]
+        lappend entries "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
       }
       dict set pins [$net getName] [lsort $entries]
     }
@@ -61,19 +73,21 @@ if {$setup_slack < $eco_setup_limit || $hold_slack < $eco_hold_limit} {
   }
   set before [net_pins $block]
 
-  # Repair slew, setup and hold
+  # Repair slew, then setup and hold where they miss
   global_route -start_incremental
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin $slew_margin
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin $setup_margin
-  unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use $hold_delay_cells
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  if {$repair_setup} { repair_timing -setup -setup_margin $setup_margin }
+  if {$repair_hold} {
+    unset_dont_use $hold_delay_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_delay_cells
+  }
   detailed_placement
   check_placement -verbose
 
-  # Take the wires off every net whose pins changed or moved
+  # Take the wires off every net whose pins changed, moved or took another master
   set after [net_pins $block]
   set rerouted 0
   dict for {name entries} $after {
