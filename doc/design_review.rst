@@ -295,3 +295,111 @@ changed the design.
        the fast corner) beside the clock latency, and say how the views were
        timed.
      - integration notes, Clock tree
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan for release 1.1 (scan order by clock tree and hold recovery) was
+reviewed with three findings, which the layout now answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The kit's scan flip-flop has QN only, so a scan hop loads the
+       launching flip-flop's functional net. After the reorder every such net
+       changes, and the survivor selection's two-cycle paths move.
+     - moderate
+     - The order stage times setup before and after the reorder, repairs
+       slew and setup on the new loads, and only then hands over to the hold
+       stage. In run 22 the reorder took setup from +45.8 to +31.7 ps and the
+       repair brought it to +51.7 ps (selection +50.5, +52.1, +52.1 ps).
+     - order stage log and ``setup_selection_*`` reports of run 22, then
+       sign-off setup of A0 and A1 (``runs/scan_order_hold.rst``)
+   * - T2
+     - One INVx1 was read as a single clear strobe shared by all contexts.
+     - none
+     - No fault: the four strobes are nets of their own and the inverter
+       drives a term they share. A0 now gives the four strobe NOR2s the x2
+       size and the shared term's inverter the x3 size, since A1 loads them
+       and cannot resize them. The respin notes name 1.0's worst A1 path
+       stage by stage.
+     - A1 testbench run ``test=flags``, A1 sign-off setup
+   * - T3
+     - Giving ``shift`` the functional crossing exceptions would drop hold on
+       the register port crossings, which the capture cycle after a shift
+       exercises.
+     - serious
+     - Withdrawn before design. The shift constraints keep timing ``clk`` and
+       ``reg_clk`` in phase with no exception. Before repair, 38 crossing
+       paths missed hold there (``runs/hold_paths_1_0.rst``), and the hold
+       repair pads them.
+     - sign-off hold in ``shift`` at the fast corner, ``check-scan-shift``
+
+Review of the macro clock branch
+--------------------------------
+
+Feeding the macro clocks from a branch of their own changes the clock plan,
+so the change was given to a fresh reviewer with the requirements and the
+plan alone. Five findings came back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The branch's root buffer is added to the coarse gate's output after
+       the tree is balanced. The combiner trunk moves about 23 ps later than
+       with no macro load on it, which every path between that trunk and
+       the others sees.
+     - moderate
+     - The shift is uniform over the trunk (spread 12.6 ps in run 22). A
+       larger coarse gate before the tree (run 21) cost 48 ps of routed
+       setup and added hold cells, so the ICGx1 stays. Cross-trunk paths are
+       timed by sign-off on both revisions.
+     - sign-off setup and hold of A0 and A1 on run 22
+   * - M2
+     - The decoder memories are clocked ahead of their flip-flops too, with
+       no setup figure for their pins.
+     - moderate
+     - Their input and output paths are timed with the rest. On run 22 at
+       the slow corner, on the flow's wire estimate, the decoder memories'
+       inputs keep 716 ps of setup slack or more and their outputs 788 ps,
+       and the register files' 467 and 828 ps.
+     - sign-off setup on run 22; ``runs/scan_order_hold.rst``
+   * - M3
+     - The macro lead is a designed offset, but no document states it, and
+       the combiner's sinks now span a wider range than in 1.0.
+     - moderate
+     - The integration notes state the lead and its range at the slow and
+       fast corners, and give the flip-flops' insertion apart from the
+       macros'. The own clock-tree check prints the macro pins' range per
+       trunk but does not hold it to a window.
+     - integration notes, Clock tree; ``check-clock-tree`` log
+   * - M4
+     - The counts of hold cells at SRAM pins in the plan and in the change
+       came from different rules, and the lead was given at the slow corner
+       only.
+     - minor
+     - Every count in the 1.1 records comes from ``check-hold-cells``, on the
+       release 1.0 netlist and on each run. The lead at the fast corner is
+       in the integration notes.
+     - ``runs/hold_cells_1_0.rst``, ``runs/scan_order_hold.rst``
+   * - M5
+     - The chain cut could end a chain on a synchronizer's first stage.
+     - minor
+     - The order stage swaps such a last flip-flop with the one before it,
+       as the stitching did, and keeps 1.0's eight chains and their lengths
+       (seven of 1,349 or 1,350 on ``clk`` and 81 on ``reg_clk`` in run 22).
+     - ``check-scan-shift``, sign-off crossings

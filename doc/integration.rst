@@ -74,50 +74,64 @@ LVT buffers, and its wires are estimated on M5, where the trunks run.
 
 The macro clock pins are taken off the gated clocks before the tree is built,
 since on their own tree the macros were clocked far earlier or later than the
-flip-flops that feed them. Afterwards each pin gets a buffer of its own. It is
-fed from the parent net of the nearest tree buffer that clocks registers of
-the same coarse gate directly, or from the net one level above, whichever
-brings its arrival at the slow corner nearer to those registers, and it takes
-the size that does the same. The search never passes an inferred clock gate,
-so a macro never hangs behind a register group's own enable. A port clock
-that ends up driving registers directly gets a root buffer, so that
-``reg_clk`` (79 registers) always has a tree.
+flip-flops that feed them. Once the register tree stands, each coarse gate
+that clocks macros gets a branch of its own for them: a root buffer beside the
+gate, fed from its output, a spoke buffer beside the root for each group of
+macro pins within 30 um, and a buffer at each pin. No macro buffer loads a net
+of the register tree, so the tree keeps the balance the tree builder gave it.
+A port clock that ends up driving registers directly gets a root buffer, so
+that ``reg_clk`` (79 registers) always has a tree.
+
+The macros are clocked ahead of the flip-flops of their trunk on purpose.
+Every macro input needs 50 ps of hold, while the macros' write paths keep
+over 450 ps of setup slack and their read paths over 750 ps, so the lead
+saves hold cells and costs no setup that matters. The own clock-tree check
+gives these arrivals on the final layout, with extracted wires:
+
+========  ======  =================  =================
+trunk     corner  flip-flops         macro clock pins
+========  ======  =================  =================
+combiner  slow    348.7 to 364.3 ps  284.6 to 313.1 ps
+combiner  fast    197.3 to 210.8 ps  165.8 to 191.3 ps
+decoder   slow    343.3 to 360.8 ps  226.1 to 236.1 ps
+decoder   fast    192.4 to 203.6 ps  132.6 to 141.0 ps
+========  ======  =================  =================
 
 The figures below are from sign-off, as the mean arrival at the registers.
 
 =========  =======  =========  =======
 clock      slow     typical    fast
 =========  =======  =========  =======
-clk        303 ps   222 ps     177 ps
-reg_clk    244 ps   175 ps     136 ps
+clk        317 ps   230 ps     182 ps
+reg_clk    188 ps   133 ps     103 ps
 =========  =======  =========  =======
 
-Skew between registers on a path is 36 ps, and the largest clock pin slew at
-typical is 42 ps. The registers at the ports lie within 8.6 ps of the mean
-arrival of their clock. These figures are from the whole sign-off run of
-``runs/review_cases_rebuild.rst``.
+Skew between registers on a path is 33 ps, and the largest clock pin slew at
+typical is 38 ps. The registers at the ports lie within 15.0 ps of the mean
+arrival of their clock. These figures are from the A0 release run of
+``runs/release_1_1.rst``.
 
 The worst slacks at sign-off, over both modes, are these. A1 differs from A0
-only on the rewired flag paths, which set its setup figure.
+only on the rewired flag paths, which keep 213 ps of setup slack or more
+since A0 sizes the drivers that they share with it.
 
 ========  ==================  ==================
 revision  setup (slow)        hold (fast)
 ========  ==================  ==================
-A0        +84.2 ps            +3.5 ps
-A1        +38.5 ps            +3.5 ps
+A0        +124.6 ps           +13.6 ps
+A1        +124.6 ps           +13.6 ps
 ========  ==================  ==================
 
 Sign-off times the flat layout one corner at a time, with its own extraction
 of the routed wires, 5% on-chip variation and the clock uncertainties of the
 constraints (40 ps setup, 10 ps hold). The figures come from the release
-runs of ``runs/release_1_0.rst``, and equal those of the whole sign-off runs
-of ``runs/review_cases_rebuild.rst`` (A0) and ``runs/respin_a1.rst`` (A1). The views are timed in the same way from the
+runs of ``runs/release_1_1.rst``. The views are timed in the same way from the
 final database, one corner in each session, with the flow's own extraction
 and the functional constraints without ``set_driving_cell``.
 
-The hold margin of 3.5 ps is thin. Flat timing at the next level can read
-hold inside a block a few picoseconds worse than the block alone, so time
-hold flat across the block as well as on the fast model. A hold miss on a
+The hold margin of 13.6 ps leaves room for flat timing at the next level,
+which can read hold inside a block a few picoseconds worse than the block
+alone. Time hold flat across the block as well as on the fast model. A hold miss on a
 path inside the block cannot be mended at the top, only by a change of the
 block's own layout.
 
@@ -134,23 +148,24 @@ tree slew target                    60 ps     met at the slow corner, so typical
 setup margin                        20 ps     kept for the change from estimated to
                                               extracted wires
 hold margin                         15 ps     the same, and the macros' 50 ps hold is met
-                                              from their Liberty view
+                                              by their clocks' lead and the repair
 slew margin                         10%       sign-off read 334 ps on a net that the
                                               estimate had kept under 320 ps
 global routing adjustment           25%       the platform's value for M2 to M7
 macro pin track clearance           12, 15    nm outside and inside each pin edge
 ==================================  ========  ===============================================
 
-Hold is repaired in both modes at the slow and fast corners together. The
-shift mode times ``clk`` and ``reg_clk`` as one, so its repair also pads the
-register port crossings, which the functional mode leaves out of hold. In run
-11 of ``runs/runs.rst`` about 5,700 hold buffers were added, about 3,300 of
-them on scan paths and the rest before macro inputs and register data pins.
+Hold is repaired in both modes at the slow and fast corners together, in a
+stage of its own after the scan chains have been reordered along the clock
+tree, with the kit's delay cells HB1xp67 to HB4xp67. The shift mode times
+``clk`` and ``reg_clk`` as one, so its repair also pads the register port
+crossings, which the functional mode leaves out of hold. The final layout
+carries 1,426 hold cells (92.9 um2), 239 of them at scan inputs, 386 at macro
+inputs and 778 at register data pins (``make check-hold-cells``).
 
-The flow's own timing on extracted wires came within 2 ps of sign-off's on
-the layout of run 11 in ``runs/runs.rst`` (93.9 against 95.4 ps of setup
-slack, 8.8 against 6.8 ps of hold slack), so ``build/flow/eco/reports`` can be
-trusted between sign-off runs.
+On the final layout the flow's own timing on extracted wires read +108.8 ps
+of setup and +13.7 ps of hold, against sign-off's +124.6 and +13.6 ps, so
+``build/flow/eco/reports`` is a safe guide between sign-off runs.
 
 The macro positions along the edges are moved by up to a few nanometres so
 that no M3 or M5 track runs close to a macro pin edge. Where one did, the
@@ -161,8 +176,15 @@ Routed timing fixes
 -------------------
 
 The eco stage times the routed database and changes it only where setup or
-hold misses. It then repairs slew, setup and hold, takes the wires off every
-net whose pins changed or moved, and routes those nets again. To time it with
+hold misses, or where a net misses its slew limit once ``scan_en`` and
+``test_mode`` are free of their case values. Case analysis makes the nets
+that only those pins drive look constant to every repair before routing,
+while sign-off checks their slew. The stage repairs slew, then setup and hold
+where they miss, takes the wires off every net whose pins changed, moved or
+took another master, and routes those nets again. On the final layout it
+resized the ``test_mode`` inverter that selects both reset bypasses, whose
+100 um net had read 380 ps at sign-off against 320 ps, and routed two nets
+again. To time it with
 a sign-off run's own parasitics rather than the flow's extraction, you name
 that run's folder::
 
@@ -173,9 +195,9 @@ What the next level must allow for
 
 * The static drop limit of 2% per rail is shared between the levels, because
   their drops add. Fed over all of its M9 straps, the block drops 0.94% on VDD
-  and 0.83% on VSS at its workload power of 39.35 mW (typical corner, with the
+  and 0.82% on VSS at its workload power of 39.35 mW (typical corner, with the
   specification's estimate for each macro), so the level above has 1.06% and
-  1.17% left.
+  1.18% left.
 * The block's clock latency is the one in the table above. Balance the top's
   tree to it, and read hold from the fast model.
 * The abstract blocks M1 to M9 over the whole die, so the top routes no

@@ -360,5 +360,29 @@ no single input, or a driver is of another function than its size. The
 placement that follows setup repair legalizes the larger cells.
 
 The strobes drive nothing in A0, so A0's own timing never reaches these
-cells and repair would never size them. A1's slack with these drivers is
-known only from the A1 sign-off run of release 1.1.
+cells and repair would never size them.
+
+Release 1.1
+~~~~~~~~~~~
+
+In release 1.1 the A1 script ran unchanged on the new A0's routed database.
+It took the same 30 spare cells by role (1 for the tie rule, 29 for the
+flags), moved 92 pins on 55 nets, and its XOR against A0 is empty on every
+base layer and on M1. The A1 bench ran its twelve runs with ``+a1=1``.
+
+================  ============  ============
+figure            A0            A1
+================  ============  ============
+setup slack       +124.6 ps     +124.6 ps
+hold slack        +13.6 ps      +13.6 ps
+signal wire       378,633 um    379,858 um
+cell area         7,530.2 um2   7,530.2 um2
+power             39.35 mW      39.35 mW
+================  ============  ============
+
+The frozen check found 0 cells added, removed, resized or moved, and 55 nets
+routed again. A1's worst setup path is now A0's own, from ``res_ready`` into
+``u_results/head``. Timed with the A1 sign-off run's parasitics at SS, the
+paths through the four clear strobes keep +301.1, +252.8, +294.4 and
++213.9 ps, against +38.5 ps for the worst of them in release 1.0. Figures are
+from the A1 release run of ``runs/release_1_1.rst``.

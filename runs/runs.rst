@@ -26,6 +26,14 @@ run    change                               reached     setup WNS   TNS     hold
 12     review cases, spares for 2%          sign-off    +84 ps      0       +3.5 ps     0         0       14,114
 13     A1 respin on run 12, 30 spares       sign-off    +38 ps      0       +3.5 ps     0         0       14,114
 14     release 1.0, clean clone of 9dfb278  release     +84 ps      0       +3.5 ps     0         0       14,114
+15     scan order by tree, hold stage       route       +51 ps      0       +11 ps      0         0       13,855
+16     setup and hold repaired together     timing      +87 ps      0       +9.9 ps     0         0       13,845
+17     macros aimed ahead on the tree       hold        +36 ps      0       +15 ps      n/a       n/a     not kept
+18     macro branch, a buffer per group     hold        +69 ps      0       +15 ps      n/a       n/a     not kept
+19     spokes, a buffer per group           hold        +57 ps      0       +15 ps      n/a       n/a     not kept
+20     spokes, a buffer per pin             route       +116 ps     0       +8.6 ps     0         0       13,819
+21     run 20 with ICGx3 coarse gates       route       +68 ps      0       +9.9 ps     0         0       13,805
+22     run 20, spares for 1.12 growth       sign-off    +125 ps     0       +13.6 ps    0         0       13,790
 =====  ===================================  ==========  ==========  ======  ==========  ========  ======  ==========
 
 Runs 1 to 5 are recorded in ``route_macro_pins.rst``, runs 5, 7 and 8 in
@@ -51,6 +59,14 @@ them, the trial netlist was taken to detailed placement only
 (``placement_trial.rst``). The DRC figure of run 5 is sign-off's count on its
 deck (V6 spacing and M7 width in the power grid); the router itself left no
 marker there. Run 6 stopped at 22 router markers and was not judged.
+
+Runs 15 to 22 are release 1.1's layout work (``scan_order_hold.rst``) on
+the placement of release 1.0, except run 22, whose spare clusters differ. Runs
+17 to 19 stopped after the hold stage, so their figures are the flow's
+estimates there. The area of runs 15, 20 and 21 is the flow's design area
+less the 114 um2 of tap and end cells (3,915 cells of 0.029 um2) that
+sign-off leaves out. Run 16 was judged by the sign-off timing checks alone,
+and run 22 by whole sign-off runs of A0 and A1 (``release_1_1.rst``).
 
 Run 14 is release 1.0 (``release_1_0.rst``). ``make signoff THREADS=8
 SIGNOFF_FLAGS=--record`` rebuilt runs 12 and 13 in a clean clone of commit
