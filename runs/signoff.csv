@@ -2,32 +2,32 @@ name,figure,value
 pbch_decoder,bench_decode_cycles,5730
 pbch_decoder,bench_idle_end_ns,21065
 pbch_decoder,bench_idle_start_ns,1066
-pbch_decoder,cell_area_um2,7853.59
+pbch_decoder,cell_area_um2,7530.25
 pbch_decoder,core_area_um2,25139.1
 pbch_decoder,die_area_um2,25834.7
 pbch_decoder,excepted_endpoints,152
 pbch_decoder,exceptions,14
-pbch_decoder,hold_slack_ns,0.003459
+pbch_decoder,hold_slack_ns,0.01357
 pbch_decoder,max_delays_ns,1.25
 pbch_decoder,period_ns,1.25
-pbch_decoder,power_mw,39.3464
-pbch_decoder,setup_slack_ns,0.084194
+pbch_decoder,power_mw,39.3496
+pbch_decoder,setup_slack_ns,0.124647
 pbch_decoder,synth_cells,39471
-pbch_decoder,timed_endpoints,42749
-pbch_decoder,wire_length_um,369872
+pbch_decoder,timed_endpoints,42637
+pbch_decoder,wire_length_um,378633
 pbch_decoder_a1,bench_decode_cycles,5730
 pbch_decoder_a1,bench_idle_end_ns,21065
 pbch_decoder_a1,bench_idle_start_ns,1066
-pbch_decoder_a1,cell_area_um2,7853.59
+pbch_decoder_a1,cell_area_um2,7530.25
 pbch_decoder_a1,core_area_um2,25139.1
 pbch_decoder_a1,die_area_um2,25834.7
 pbch_decoder_a1,excepted_endpoints,152
 pbch_decoder_a1,exceptions,14
-pbch_decoder_a1,hold_slack_ns,0.00346
+pbch_decoder_a1,hold_slack_ns,0.01357
 pbch_decoder_a1,max_delays_ns,1.25
 pbch_decoder_a1,period_ns,1.25
-pbch_decoder_a1,power_mw,39.3444
-pbch_decoder_a1,setup_slack_ns,0.038498
+pbch_decoder_a1,power_mw,39.348
+pbch_decoder_a1,setup_slack_ns,0.124583
 pbch_decoder_a1,synth_cells,39537
-pbch_decoder_a1,timed_endpoints,42757
-pbch_decoder_a1,wire_length_um,371051
+pbch_decoder_a1,timed_endpoints,42645
+pbch_decoder_a1,wire_length_um,379858
