@@ -34,6 +34,7 @@ run    change                               reached     setup WNS   TNS     hold
 20     spokes, a buffer per pin             route       +116 ps     0       +8.6 ps     0         0       13,819
 21     run 20 with ICGx3 coarse gates       route       +68 ps      0       +9.9 ps     0         0       13,805
 22     run 20, spares for 1.12 growth       sign-off    +125 ps     0       +13.6 ps    0         0       13,790
+23     release 1.1, clean clone of d023c30  release     +125 ps     0       +13.6 ps    0         0       13,790
 =====  ===================================  ==========  ==========  ======  ==========  ========  ======  ==========
 
 Runs 1 to 5 are recorded in ``route_macro_pins.rst``, runs 5, 7 and 8 in
@@ -73,3 +74,10 @@ SIGNOFF_FLAGS=--record`` rebuilt runs 12 and 13 in a clean clone of commit
 9dfb278 from the same RTL and scripts, and sign-off recorded the same
 figures. ``signoff run --release`` was then run on both configurations. Its
 row gives A0's figures. A1's are those of run 13.
+
+Run 23 is release 1.1 (``release_1_1.rst``). ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` rebuilt run 22 and its A1 respin in a clean clone of
+commit d023c30, and their final DEF files equalled the work tree's byte for
+byte. ``signoff run --release`` then gave SIGNOFF PASS on both
+configurations. Its row gives A0's figures, and A1's setup and hold slacks
+are the same to 0.1 ps.
