@@ -49,7 +49,7 @@ set_reset_inputs {rst_n reg_rst_n}
 # Read the design
 read_rtl -top $top {*}$sources
 link_design
-read_sdc -read_dir /opt/signoff $sdc_file
+read_sdc -read_dir /opt/signoff -read_dir [pwd] $sdc_file
 
 # Cut the test bypass of the reset synchronizers
 # gatesyn holds test_mode at 0 only at its port, so its reports would time rst_n through the
