@@ -6,7 +6,26 @@ SHELL := /bin/bash
 
 DESIGN := pbch_decoder
 THREADS ?= 4
+
+# Speed grade
+# 800 is the released grade and the default; its levels build from the release's settings alone.
+# Any other grade has its own design description (which names the core clock's period), its own
+# build folders and sign-off levels, and its own layout settings in flow/grade_GRADE.tcl, which
+# only that grade reads.
+GRADE ?= 800
+ifeq ($(GRADE),800)
+DESIGN_DESCRIPTION := design.json
+LEVEL := $(DESIGN)
 BUILD := build/flow
+GRADE_FILES :=
+GRADE_ENV :=
+else
+DESIGN_DESCRIPTION := design_$(GRADE).json
+LEVEL := $(DESIGN)_$(GRADE)
+BUILD := build/flow_$(GRADE)
+GRADE_FILES := $(DESIGN_DESCRIPTION) flow/grade_$(GRADE).tcl
+GRADE_ENV := DESIGN_DESCRIPTION=$(DESIGN_DESCRIPTION) GRADE_SETTINGS=flow/grade_$(GRADE).tcl
+endif
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
@@ -25,7 +44,7 @@ ECO := $(BUILD)/eco/$(DESIGN).odb
 FINAL := $(BUILD)/final/$(DESIGN).odb
 GDS := $(BUILD)/final/$(DESIGN).gds
 VIEWS := $(BUILD)/views/$(DESIGN).lef
-LAYOUT_ENV := FLOW_DIR=$(BUILD) NETLIST=$(NETLIST)
+LAYOUT_ENV := FLOW_DIR=$(BUILD) NETLIST=$(NETLIST) $(GRADE_ENV)
 
 include tools/tools.mk
 include verify.mk
@@ -63,72 +82,72 @@ endef
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) constraints/func.sdc $(SYNTHESIS_FILES))
+	$(call stamp,$(RTL_FILES) constraints/func.sdc $(SYNTHESIS_FILES) $(GRADE_FILES))
 
 $(NETLIST): $(BUILD)/synth/inputs.sha
 	@echo "synthesis: $(words $(RTL_FILES)) files"
-	$(SYNTHESIS) $(@D) $(THREADS) constraints/func.sdc $(RTL_FILES) 2>&1 | tee $(@D)/log.txt
+	$(GRADE_ENV) $(SYNTHESIS) $(@D) $(THREADS) constraints/func.sdc $(RTL_FILES) 2>&1 | tee $(@D)/log.txt
 	@cat $(@D)/summary.txt
 
 # Floorplan, power grid and scan flip-flops
 $(BUILD)/floorplan/inputs.sha: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) flow/config.tcl flow/floorplan.tcl flow/pdn.tcl constraints/func.sdc $(LAYOUT_FILES))
+	$(call stamp,$(NETLIST) flow/config.tcl flow/floorplan.tcl flow/pdn.tcl constraints/func.sdc $(LAYOUT_FILES) $(GRADE_FILES))
 
 $(FLOORPLAN): $(BUILD)/floorplan/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(@D)/log.txt
 
 # Global placement
 $(BUILD)/global/inputs.sha: $(FLOORPLAN) FORCE
-	$(call stamp,$(FLOORPLAN) flow/config.tcl flow/global_place.tcl constraints/func.sdc $(LAYOUT_FILES))
+	$(call stamp,$(FLOORPLAN) flow/config.tcl flow/global_place.tcl constraints/func.sdc $(LAYOUT_FILES) $(GRADE_FILES))
 
 $(GLOBAL): $(BUILD)/global/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/global_place.tcl 2>&1 | tee $(@D)/log.txt
 
 # Spare cells
 $(BUILD)/spares/inputs.sha: $(GLOBAL) FORCE
-	$(call stamp,$(GLOBAL) flow/config.tcl flow/spares.tcl $(LAYOUT_FILES))
+	$(call stamp,$(GLOBAL) flow/config.tcl flow/spares.tcl $(LAYOUT_FILES) $(GRADE_FILES))
 
 $(SPARES): $(BUILD)/spares/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/spares.tcl 2>&1 | tee $(@D)/log.txt
 
 # Scan chains
 $(BUILD)/scan/inputs.sha: $(SPARES) FORCE
-	$(call stamp,$(SPARES) flow/config.tcl flow/scan_chains.tcl $(LAYOUT_FILES))
+	$(call stamp,$(SPARES) flow/config.tcl flow/scan_chains.tcl $(LAYOUT_FILES) $(GRADE_FILES))
 
 $(SCAN): $(BUILD)/scan/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/scan_chains.tcl 2>&1 | tee $(@D)/log.txt
 
 # Detailed placement and placed timing
 $(BUILD)/place/inputs.sha: $(SCAN) FORCE
-	$(call stamp,$(SCAN) flow/config.tcl flow/detail_place.tcl constraints/func.sdc $(LAYOUT_FILES))
+	$(call stamp,$(SCAN) flow/config.tcl flow/detail_place.tcl constraints/func.sdc $(LAYOUT_FILES) $(GRADE_FILES))
 
 $(PLACE): $(BUILD)/place/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/detail_place.tcl 2>&1 | tee $(@D)/log.txt
 
 # Clock tree, with slew and setup repair in both modes at the slow and fast corners
 $(BUILD)/cts/inputs.sha: $(PLACE) FORCE
-	$(call stamp,$(PLACE) flow/config.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_FILES))
+	$(call stamp,$(PLACE) flow/config.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_FILES) $(GRADE_FILES))
 
 $(CTS): $(BUILD)/cts/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(@D)/log.txt
 
 # Scan order by clock tree, hook drivers and setup repair on the new scan loads
 $(BUILD)/order/inputs.sha: $(CTS) FORCE
-	$(call stamp,$(CTS) flow/config.tcl flow/scan_order.tcl flow/hook_drivers.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_FILES))
+	$(call stamp,$(CTS) flow/config.tcl flow/scan_order.tcl flow/hook_drivers.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_FILES) $(GRADE_FILES))
 
 $(ORDER): $(BUILD)/order/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/scan_order.tcl 2>&1 | tee $(@D)/log.txt
 
 # Hold repair in both modes at the slow and fast corners
 $(BUILD)/hold/inputs.sha: $(ORDER) FORCE
-	$(call stamp,$(ORDER) flow/config.tcl flow/hold.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_FILES))
+	$(call stamp,$(ORDER) flow/config.tcl flow/hold.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_FILES) $(GRADE_FILES))
 
 $(HOLD): $(BUILD)/hold/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/hold.tcl 2>&1 | tee $(@D)/log.txt
 
 # Global and detailed routing
 $(BUILD)/route/inputs.sha: $(HOLD) FORCE
-	$(call stamp,$(HOLD) flow/config.tcl flow/route.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_FILES))
+	$(call stamp,$(HOLD) flow/config.tcl flow/route.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_FILES) $(GRADE_FILES))
 
 $(ROUTE): $(BUILD)/route/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/route.tcl 2>&1 | tee $(@D)/log.txt
@@ -138,7 +157,7 @@ $(ROUTE): $(BUILD)/route/inputs.sha
 # then time the repair in place of the flow's own extraction.
 ECO_SPEF := $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
 $(BUILD)/eco/inputs.sha: $(ROUTE) FORCE
-	$(call stamp,$(ROUTE) flow/config.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(ECO_SPEF) $(LAYOUT_FILES))
+	$(call stamp,$(ROUTE) flow/config.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(ECO_SPEF) $(LAYOUT_FILES) $(GRADE_FILES))
 
 # The stage copies the routed database when nothing misses, and the copy keeps its old date.
 $(ECO): $(BUILD)/eco/inputs.sha
@@ -147,7 +166,7 @@ $(ECO): $(BUILD)/eco/inputs.sha
 
 # Fill, final database, DEF and GDS
 $(BUILD)/final/inputs.sha: $(ECO) FORCE
-	$(call stamp,$(ECO) flow/config.tcl flow/finish.tcl $(LAYOUT_FILES))
+	$(call stamp,$(ECO) flow/config.tcl flow/finish.tcl $(LAYOUT_FILES) $(GRADE_FILES))
 
 $(FINAL): $(BUILD)/final/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/finish.tcl 2>&1 | tee $(@D)/log.txt
@@ -157,7 +176,7 @@ $(GDS): $(FINAL) flow/merge_gds.py
 
 # Hand-off views
 $(BUILD)/views/inputs.sha: $(GDS) FORCE
-	$(call stamp,$(FINAL) flow/config.tcl flow/views.tcl constraints/func.sdc $(LAYOUT_FILES))
+	$(call stamp,$(FINAL) flow/config.tcl flow/views.tcl constraints/func.sdc $(LAYOUT_FILES) $(GRADE_FILES))
 
 # Each corner runs in a session of its own, and the slow one also writes the LEF, netlist and SDC.
 $(VIEWS): $(BUILD)/views/inputs.sha
@@ -166,20 +185,25 @@ $(VIEWS): $(BUILD)/views/inputs.sha
 	done
 
 # Hand-off
-# Both revisions' databases, DEF, GDS and views, with A1's spare-cell map and XOR result,
-# gathered in one folder with a list of checksums.
+# Each grade's databases, DEF, GDS and views of both revisions, with A1's spare-cell map and XOR
+# result, gathered in one folder with a list of checksums.
 HANDOFF := build/handoff
+HANDOFF_GRADE := $(HANDOFF)/$(GRADE)mhz
 
-.PHONY: handoff
-handoff: $(VIEWS) $(A1_VIEWS) $(A1_XOR)
+.PHONY: handoff handoff-grade
+handoff:
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/a0 $(HANDOFF)/a1
-	cp $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).def $(GDS) $(BUILD)/views/$(DESIGN).* $(BUILD)/views/$(DESIGN)_*.lib \
-	  $(BUILD)/views/$(DESIGN)_*.spef $(HANDOFF)/a0/
-	cp $(A1_FINAL) $(A1_DIR)/final/$(DESIGN).def $(A1_GDS) $(A1_DIR)/views/$(DESIGN).* $(A1_DIR)/views/$(DESIGN)_*.lib \
-	  $(A1_DIR)/views/$(DESIGN)_*.spef $(A1_DIR)/spare_cells.csv $(A1_XOR) $(HANDOFF)/a1/
-	cd $(HANDOFF) && find a0 a1 -type f | sort | xargs sha256sum > SHA256SUMS
+	for grade in $(GRADES); do $(MAKE) --no-print-directory handoff-grade GRADE=$$grade || exit 1; done
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
+
+handoff-grade: $(VIEWS) $(A1_VIEWS) $(A1_XOR)
+	rm -rf $(HANDOFF_GRADE)
+	mkdir -p $(HANDOFF_GRADE)/a0 $(HANDOFF_GRADE)/a1
+	cp $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).def $(GDS) $(BUILD)/views/$(DESIGN).* $(BUILD)/views/$(DESIGN)_*.lib \
+	  $(BUILD)/views/$(DESIGN)_*.spef $(HANDOFF_GRADE)/a0/
+	cp $(A1_FINAL) $(A1_DIR)/final/$(DESIGN).def $(A1_GDS) $(A1_DIR)/views/$(DESIGN).* $(A1_DIR)/views/$(DESIGN)_*.lib \
+	  $(A1_DIR)/views/$(DESIGN)_*.spef $(A1_DIR)/spare_cells.csv $(A1_XOR) $(HANDOFF_GRADE)/a1/
 
 # Layout picture for the README
 # Python with the klayout module draws it from the final DEF.

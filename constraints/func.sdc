@@ -1,7 +1,18 @@
 # PBCH decoder, functional mode
 
 # Core clock
-create_clock -name clk -period 1250 [get_ports clk]
+# The period is the level's: its design description names it in ns (design.json for the
+# 800 MHz grade, design_900.json for the 900 MHz grade, by the variable DESIGN_DESCRIPTION).
+set design_description design.json
+if {[info exists ::env(DESIGN_DESCRIPTION)]} { set design_description $::env(DESIGN_DESCRIPTION) }
+set description_file [open $design_description]
+set description [read $description_file]
+close $description_file
+if {![regexp {"port": "clk",\s*"period_ns": ([0-9.]+)} $description -> clk_period_ns]} {
+  error "no clk period in $design_description"
+}
+set clk_period [expr {round($clk_period_ns * 1000.0)}]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -75,24 +86,24 @@ set_timing_derate -late 1.10 -cell_check $sram_masters
 # Core reset
 # rst_n is sampled by the first synchronizer stage as an asynchronous input on both edges,
 # so the path is held within one core period and its hold check is left out.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_rst_sync_core/stage_*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_rst_sync_core/stage_*]
 set_false_path -hold -from [get_ports rst_n] -to [get_cells u_rst_sync_core/stage_*]
 
 # Register port reset
 # reg_rst_n enters its synchronizer the same way in the register port domain.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_cells u_rst_sync_reg/stage_*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_cells u_rst_sync_reg/stage_*]
 set_false_path -hold -from [get_ports reg_rst_n] -to [get_cells u_rst_sync_reg/stage_*]
 
 # Register handshake, port to core
 # The request and the port reset cross through two-stage synchronizers. The core reads the held
 # write flag, address and data only after the synchronized request, so one core period bounds them too.
 set port_to_core [get_cells {u_regs/u_request_sync/stage_1* u_regs/u_port_reset_sync/stage_1* u_regs/access_write* u_regs/access_addr* u_regs/access_wdata*}]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks reg_clk] -to $port_to_core
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to $port_to_core
 set_false_path -hold -from [get_clocks reg_clk] -to $port_to_core
 
 # Register handshake, core to port
 # The acknowledge and the core reset cross through two-stage synchronizers, and the port samples
 # the held read data only after the synchronized acknowledge.
 set core_to_port [get_cells {u_regs/u_port/u_ack_sync/stage_1* u_regs/u_port/u_core_reset_sync/stage_1* u_regs/u_port/reg_rdata*}]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to $core_to_port
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $core_to_port
 set_false_path -hold -from [get_clocks clk] -to $core_to_port

@@ -2,7 +2,7 @@
 # The respin patches a copy of the RTL, synthesizes it for the comparison, and changes A0's
 # finished database with spare cells and new wires only.
 
-A1_DIR := build/a1
+A1_DIR := $(if $(filter 800,$(GRADE)),build/a1,build/a1_$(GRADE))
 A0_DIR ?= $(BUILD)/final
 A1_EDIT := $(A1_DIR)/edit/$(DESIGN).def
 A1_SPLICED := $(A1_DIR)/route/spliced.def
@@ -14,7 +14,7 @@ A1_PATCHES := eco/a1_rtl.patch $(wildcard eco/a1_tb.patch)
 A1_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
-A1_LAYOUT_ENV := A0_DIR=$(A0_DIR) A1_DIR=$(A1_DIR) FLOW_DIR=$(A1_DIR) NETLIST=$(A1_NETLIST)
+A1_LAYOUT_ENV := A0_DIR=$(A0_DIR) A1_DIR=$(A1_DIR) FLOW_DIR=$(A1_DIR) NETLIST=$(A1_NETLIST) $(GRADE_ENV)
 
 .PHONY: a1 a1-rtl a1-synth a1-layout a1-gds a1-xor
 
@@ -28,7 +28,7 @@ a1-xor: $(A1_XOR)
 # Patched RTL and its design file
 # The test patch, where there is one, is applied to copies of tb/ and tests/ beside the RTL.
 $(A1_DIR)/rtl/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) design.json $(A1_PATCHES) eco/a1_design.py $(if $(wildcard eco/a1_tb.patch),$(shell find tb tests/cases -type f)))
+	$(call stamp,$(RTL_FILES) $(DESIGN_DESCRIPTION) $(A1_PATCHES) eco/a1_design.py $(if $(wildcard eco/a1_tb.patch),$(shell find tb tests/cases -type f)))
 
 $(A1_DIR)/design.json: $(A1_DIR)/rtl/inputs.sha
 	rm -f $(A1_DIR)/rtl/*.sv
@@ -36,19 +36,19 @@ $(A1_DIR)/design.json: $(A1_DIR)/rtl/inputs.sha
 	cp $(RTL_FILES) $(A1_DIR)/rtl/
 	patch -p1 -d $(A1_DIR) --no-backup-if-mismatch < eco/a1_rtl.patch
 	if [ -f eco/a1_tb.patch ]; then cp -r tb tests $(A1_DIR)/ && patch -p1 -d $(A1_DIR) --no-backup-if-mismatch < eco/a1_tb.patch; fi
-	python3 eco/a1_design.py design.json $(A1_DIR) > $@
+	python3 eco/a1_design.py $(DESIGN_DESCRIPTION) $(A1_DIR) > $@
 
 # Synthesis of the patched RTL
 $(A1_DIR)/synth/inputs.sha: $(A1_DIR)/design.json FORCE
-	$(call stamp,$(A1_DIR)/design.json $(A1_DIR)/rtl/*.sv constraints/func.sdc $(SYNTHESIS_FILES))
+	$(call stamp,$(A1_DIR)/design.json $(A1_DIR)/rtl/*.sv constraints/func.sdc $(SYNTHESIS_FILES) $(GRADE_FILES))
 
 $(A1_NETLIST): $(A1_DIR)/synth/inputs.sha
-	$(SYNTHESIS) $(@D) $(THREADS) constraints/func.sdc $$(python3 eco/a1_design.py --files $(A1_DIR)/design.json) 2>&1 | tee $(@D)/log.txt
+	$(GRADE_ENV) $(SYNTHESIS) $(@D) $(THREADS) constraints/func.sdc $$(python3 eco/a1_design.py --files $(A1_DIR)/design.json) 2>&1 | tee $(@D)/log.txt
 	@cat $(@D)/summary.txt
 
 # Spare-cell edits on A0's finished database
 $(A1_DIR)/edit/inputs.sha: FORCE
-	$(call stamp,$(A0_DIR)/$(DESIGN).odb flow/config.tcl eco/a1.tcl $(LAYOUT_FILES))
+	$(call stamp,$(A0_DIR)/$(DESIGN).odb flow/config.tcl eco/a1.tcl $(LAYOUT_FILES) $(GRADE_FILES))
 
 $(A1_EDIT): $(A1_DIR)/edit/inputs.sha
 	$(A1_LAYOUT_ENV) $(LAYOUT) eco/a1.tcl 2>&1 | tee $(@D)/log.txt
@@ -57,7 +57,7 @@ $(A1_EDIT): $(A1_DIR)/edit/inputs.sha
 # Their old wires are cut back to what still serves, every other net is held as special wiring
 # in a scratch design where the changed nets are routed, and their new wires are spliced in.
 $(A1_DIR)/route/inputs.sha: $(A1_EDIT) FORCE
-	$(call stamp,$(A1_EDIT) $(A0_DIR)/$(DESIGN).def eco/a1_wires.py eco/a1_route.tcl flow/config.tcl $(LAYOUT_FILES))
+	$(call stamp,$(A1_EDIT) $(A0_DIR)/$(DESIGN).def eco/a1_wires.py eco/a1_route.tcl flow/config.tcl $(LAYOUT_FILES) $(GRADE_FILES))
 
 $(A1_SPLICED): $(A1_DIR)/route/inputs.sha
 	python3 eco/a1_wires.py cut --edited $(A1_EDIT) --changes $(A1_DIR)/edit/changes.json --lef $(A1_LEFS) \
@@ -68,7 +68,7 @@ $(A1_SPLICED): $(A1_DIR)/route/inputs.sha
 
 # Final database, DEF and netlist, held against A0 outside the changed nets
 $(A1_DIR)/final/inputs.sha: $(A1_SPLICED) FORCE
-	$(call stamp,$(A1_SPLICED) $(A0_DIR)/$(DESIGN).def eco/a1_finish.tcl eco/a1_wires.py flow/config.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_FILES))
+	$(call stamp,$(A1_SPLICED) $(A0_DIR)/$(DESIGN).def eco/a1_finish.tcl eco/a1_wires.py flow/config.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_FILES) $(GRADE_FILES))
 
 $(A1_FINAL): $(A1_DIR)/final/inputs.sha
 	$(A1_LAYOUT_ENV) $(LAYOUT) eco/a1_finish.tcl 2>&1 | tee $(@D)/log.txt
@@ -92,7 +92,7 @@ A1_VIEWS := $(A1_DIR)/views/$(DESIGN).lef
 a1-views: $(A1_VIEWS)
 
 $(A1_DIR)/views/inputs.sha: $(A1_GDS) FORCE
-	$(call stamp,$(A1_FINAL) flow/config.tcl flow/views.tcl constraints/func.sdc $(LAYOUT_FILES))
+	$(call stamp,$(A1_FINAL) flow/config.tcl flow/views.tcl constraints/func.sdc $(LAYOUT_FILES) $(GRADE_FILES))
 
 $(A1_VIEWS): $(A1_DIR)/views/inputs.sha
 	for corner in fast typical slow; do \

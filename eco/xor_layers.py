@@ -13,7 +13,11 @@ result_path = result
 threads = int(os.environ.get("THREADS", "4"))
 
 # Layers above M1 may change in a metal respin; every other layer must not
+# A rebuild of a released layout (-rd scope=all) compares every layer.
 metal_pattern = re.compile(r"^(M[2-9]|V[1-9]|Pad)$")
+every_layer = globals().get("scope", "respin") == "all"
+if every_layer:
+    metal_pattern = re.compile(r"(?!)")
 names = {}
 properties = os.path.join(os.environ["PLATFORM_DIR"], "KLayout", "asap7.lyp")
 with open(properties) as handle:
@@ -44,6 +48,8 @@ for layout, top in layouts:
 compared = sorted(key for key in layers if not metal_pattern.match(names.get(key, "")))
 skipped = sorted(key for key in layers if metal_pattern.match(names.get(key, "")))
 print(f"xor: comparing {len(compared)} layers, leaving {len(skipped)} metal and via layers above M1", flush=True)
+if every_layer and skipped:
+    sys.exit("xor: a layer was left out of an every-layer comparison")
 
 
 # XOR the merged shapes of each layer, hierarchically

@@ -192,3 +192,10 @@ set filler_cells {}
 foreach vt {R L SL} {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# Speed grade
+# A grade other than the released 800 MHz one names its own settings file, which is read last
+# and may change any setting above or add the steps that only that grade runs.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source $::env(GRADE_SETTINGS)
+}
