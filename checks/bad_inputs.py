@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Broken inputs for the checks"""
 
+import argparse
 import re
 import sys
 
@@ -112,6 +113,21 @@ def early_clock(def_path, out_path):
     write(out_path, text)
 
 
+def early_macro_clock(def_path, out_path):
+    """Take the decoder's 128x64 memory off its macro clock branch and onto the output of the decoder's clock gate."""
+    text = read(def_path)
+    pin = r"( u_decoder\/u_llr_mem_c\/u_macro clk )"
+    gate = r"( u_cg_decoder\/u_cell GCLK )"
+    if pin not in text:
+        sys.exit("bad input: the clock pin of u_decoder/u_llr_mem_c is not in the DEF")
+    if gate not in text:
+        sys.exit("bad input: the output of u_cg_decoder is on no net")
+    text = text.replace(" " + pin, "", 1)
+    text = text.replace(gate, gate + " " + pin, 1)
+    print("bad input: u_decoder/u_llr_mem_c clocked from the output of u_cg_decoder")
+    write(out_path, text)
+
+
 def m1_wire(def_path, out_path):
     """Add an M1 segment beside the first VIA12 landing of the tie-rule net."""
     text = read(def_path)
@@ -128,11 +144,11 @@ def m1_wire(def_path, out_path):
     write(out_path, text[:position] + segment + text[position:])
 
 
-def toggling_idle(saif_path, out_path):
+def toggling_idle(saif_path, out_path, period_ps):
     """Make every net of the idle activity toggle once a clk period."""
     text = read(saif_path)
     duration = int(re.search(r"\(DURATION (\d+)\)", text).group(1))
-    toggles = duration // 1250
+    toggles = duration // period_ps
     half = duration // 2
     text = re.sub(r"\(T0 \d+\) \(T1 \d+\)", f"(T0 {half}) (T1 {duration - half})", text)
     text = re.sub(r"\(TC \d+\)", f"(TC {toggles})", text)
@@ -141,6 +157,12 @@ def toggling_idle(saif_path, out_path):
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Write a broken copy of a check's input.")
+    parser.add_argument("kind")
+    parser.add_argument("source")
+    parser.add_argument("out")
+    parser.add_argument("--period-ps", type=int, default=1250, help="clk period for the idle activity (1250)")
+    arguments = parser.parse_args()
     makers = {
         "reset": reset_flop,
         "scan": scan_cut,
@@ -149,13 +171,14 @@ def main():
         "spare-cluster": lambda source, out: drop_spares(source, out, r"spare_60_\w+"),
         "spare-inverter": lambda source, out: drop_spares(source, out, r"spare_60_inv_b"),
         "clock": early_clock,
+        "macro-lead": early_macro_clock,
         "m1-wire": m1_wire,
         "hold-statement": garbled_hold_cell,
-        "idle": toggling_idle,
+        "idle": lambda source, out: toggling_idle(source, out, arguments.period_ps),
     }
-    if len(sys.argv) != 4 or sys.argv[1] not in makers:
-        sys.exit(f"usage: bad_inputs.py {'|'.join(makers)} SOURCE OUT")
-    makers[sys.argv[1]](sys.argv[2], sys.argv[3])
+    if arguments.kind not in makers:
+        parser.error(f"kind must be one of {', '.join(makers)}")
+    makers[arguments.kind](arguments.source, arguments.out)
 
 
 if __name__ == "__main__":

@@ -3,9 +3,28 @@
 include tools/checks_tools.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-CHECK_FLOW ?= build/flow
-CHECKS_DIR := build/checks
+CHECK_FLOW ?= $(BUILD)
+CHECKS_DIR ?= $(if $(filter 800,$(GRADE)),build/checks,build/checks_$(GRADE))
 CHECK_VERDICT := python3 checks/verdict.py
+
+# Core clock of the grade
+# The testbench and the bad idle activity take 1.25 ns unless told otherwise, so they are
+# given the period only when it differs. The simulator rounds each half period to the
+# testbench's 1 ps resolution, half a picosecond up, so at 1.111 ns clk runs at 1112 ps and
+# its edges lie 556 ps apart. The half period is rounded the same way here.
+CHECK_CLOCK := $(shell python3 -c 'import json, math, sys; \
+  period = next(clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"); \
+  print(period, round(period * 1000), math.floor(period * 500 + 0.5))' $(DESIGN_DESCRIPTION))
+CHECK_PERIOD_NS := $(word 1,$(CHECK_CLOCK))
+CHECK_PERIOD_PS := $(word 2,$(CHECK_CLOCK))
+CHECK_HALF_PERIOD_PS := $(word 3,$(CHECK_CLOCK))
+ifeq ($(CHECK_HALF_PERIOD_PS),)
+$(error no clk period in $(DESIGN_DESCRIPTION))
+endif
+ifneq ($(CHECK_PERIOD_PS),1250)
+CHECK_BENCH_PERIOD := +period_ns=$(CHECK_PERIOD_NS)
+CHECK_BAD_PERIOD := --period-ps $(CHECK_PERIOD_PS)
+endif
 
 # Layout under check
 # The final database once it exists, else the detailed placement.
@@ -14,7 +33,8 @@ CHECK_DB ?= $(CHECK_FLOW)/$(CHECK_STAGE)/pbch_decoder.odb
 CHECK_FIRST_PLACEMENT ?= $(CHECK_FLOW)/global/pbch_decoder.odb
 CHECK_STITCH_LOG ?= $(CHECK_FLOW)/order/log.txt
 CHECK_NETLIST ?= $(CHECKS_DIR)/netlist/$(CHECK_STAGE).v
-CHECK_ENV = FLOW_DIR=$(CHECK_FLOW) NETLIST=$(CHECK_FLOW)/synth/pbch_decoder.v PLATFORM_DIR=$(PLATFORM_DIR)
+# The grade's settings go to every layout script, so that the constraints take its period.
+CHECK_ENV = $(strip FLOW_DIR=$(CHECK_FLOW) NETLIST=$(CHECK_FLOW)/synth/pbch_decoder.v PLATFORM_DIR=$(PLATFORM_DIR) $(GRADE_ENV))
 
 # Sources
 CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -82,9 +102,9 @@ $(CHECKS_DIR)/netlist/$(CHECK_STAGE).v: $(CHECKS_DIR)/netlist/$(CHECK_STAGE).sha
 # Reset: no control output unknown after reset, on the RTL and the netlist
 check-reset: $(CHECK_NETLIST) $(CHECKS_DIR)/models/done
 	$(call check_run,reset,$(CHECKS_DIR)/reset/rtl.log,900,\
-	  $(call check_simulate,reset_tb,$(CHECK_RTL) $(CHECK_MACRO_MODELS) checks/reset_tb.sv,$(CHECK_FOUR_STATE_MODELS),+design=rtl))
+	  $(call check_simulate,reset_tb,$(CHECK_RTL) $(CHECK_MACRO_MODELS) checks/reset_tb.sv,$(CHECK_FOUR_STATE_MODELS),$(strip +design=rtl $(CHECK_BENCH_PERIOD))))
 	$(call check_run,reset,$(CHECKS_DIR)/reset/$(CHECK_STAGE).log,900,\
-	  $(call check_simulate,reset_tb,$(CHECK_NETLIST) $(CHECK_MACRO_MODELS) checks/reset_tb.sv,$(CHECK_FOUR_STATE_MODELS),+design=$(CHECK_STAGE)))
+	  $(call check_simulate,reset_tb,$(CHECK_NETLIST) $(CHECK_MACRO_MODELS) checks/reset_tb.sv,$(CHECK_FOUR_STATE_MODELS),$(strip +design=$(CHECK_STAGE) $(CHECK_BENCH_PERIOD))))
 	$(CHECK_VERDICT) reset $(CHECKS_DIR)/reset/rtl.log $(CHECKS_DIR)/reset/$(CHECK_STAGE).log
 
 # Scan shift through every chain of the stitched netlist
@@ -138,13 +158,15 @@ check-hold-cells: $(CHECK_NETLIST)
 	  --out $(CHECKS_DIR)/hold_cells/$(CHECK_STAGE).json $(CHECK_NETLIST))
 	$(CHECK_VERDICT) hold_cells $(CHECKS_DIR)/hold_cells/$(CHECK_STAGE).log
 
-# Activity runs of the top-level testbench on the netlist
-# Activity is recorded at clk edges only (625 ps apart at 800 MHz), which nearly halves the
+# Activity runs of the top-level testbench on the netlist, at the grade's clock
+# Activity is recorded at clk edges only (every half period), which nearly halves the
 # run. A zero-delay net changes once between two edges, except where a testbench input
 # meets a register output within a cycle, so a few toggles of the workload may be missed.
 CHECK_ACTIVITY_DIR := $(CHECKS_DIR)/idle_power/$(CHECK_STAGE)
 CHECK_ACTIVITY_RUN := $(CHECK_ACTIVITY_DIR)/obj/activity
-CHECK_ACTIVITY_STEP := +saif_step_ps=625
+CHECK_ACTIVITY_STEP := +saif_step_ps=$(CHECK_HALF_PERIOD_PS)
+CHECK_IDLE_TEST := $(strip +test=idle $(CHECK_BENCH_PERIOD))
+CHECK_WORKLOAD_TEST := $(strip +test=workload $(CHECK_BENCH_PERIOD))
 CHECK_IDLE_ACTIVITY ?= $(CHECK_ACTIVITY_DIR)/idle.saif
 CHECK_WORKLOAD_ACTIVITY ?= $(CHECK_ACTIVITY_DIR)/workload.saif
 CHECK_POWER_DB ?= $(CHECK_ACTIVITY_DIR)/design$(suffix $(CHECK_SNAPSHOT))
@@ -162,14 +184,14 @@ $(CHECK_ACTIVITY_RUN): $(CHECK_NETLIST) $(CHECKS_DIR)/models/done checks/power_h
 # Find the idle window, then record from zero to its start and to its end and subtract
 # The bench prints the window in ns, and the activity of the window is the difference.
 $(CHECK_ACTIVITY_DIR)/idle.saif: $(CHECK_ACTIVITY_RUN) checks/saif_window.py
-	timeout 600 $(CHECK_ACTIVITY_RUN) +test=idle 2>&1 | tee $(@D)/idle_plain.log
+	timeout 600 $(CHECK_ACTIVITY_RUN) $(CHECK_IDLE_TEST) 2>&1 | tee $(@D)/idle_plain.log
 	grep -q '^BENCH PASS' $(@D)/idle_plain.log
 	awk '/^FIGURE idle_(start|end)_ns/ {print $$3}' $(@D)/idle_plain.log > $(@D)/idle_window.txt
 	test $$(wc -l < $(@D)/idle_window.txt) -eq 2
-	timeout 1800 $(CHECK_ACTIVITY_RUN) +test=idle +saif=$(@D)/idle_before.saif \
+	timeout 1800 $(CHECK_ACTIVITY_RUN) $(CHECK_IDLE_TEST) +saif=$(@D)/idle_before.saif \
 	  +saif_to_ns=$$(sed -n 1p $(@D)/idle_window.txt) $(CHECK_ACTIVITY_STEP) 2>&1 | tee $(@D)/idle_before.log
 	grep -q '^BENCH PASS' $(@D)/idle_before.log
-	timeout 3600 $(CHECK_ACTIVITY_RUN) +test=idle +saif=$(@D)/idle_until.saif \
+	timeout 3600 $(CHECK_ACTIVITY_RUN) $(CHECK_IDLE_TEST) +saif=$(@D)/idle_until.saif \
 	  +saif_to_ns=$$(sed -n 2p $(@D)/idle_window.txt) $(CHECK_ACTIVITY_STEP) 2>&1 | tee $(@D)/idle_until.log
 	grep -q '^BENCH PASS' $(@D)/idle_until.log
 	python3 checks/saif_window.py $(@D)/idle_before.saif $(@D)/idle_until.saif $@.new
@@ -177,7 +199,7 @@ $(CHECK_ACTIVITY_DIR)/idle.saif: $(CHECK_ACTIVITY_RUN) checks/saif_window.py
 
 # Record the whole workload run, as sign-off does for its power figure
 $(CHECK_ACTIVITY_DIR)/workload.saif: $(CHECK_ACTIVITY_RUN)
-	timeout 14400 $(CHECK_ACTIVITY_RUN) +test=workload +saif=$@.new $(CHECK_ACTIVITY_STEP) 2>&1 | tee $(@D)/workload.log
+	timeout 14400 $(CHECK_ACTIVITY_RUN) $(CHECK_WORKLOAD_TEST) +saif=$@.new $(CHECK_ACTIVITY_STEP) 2>&1 | tee $(@D)/workload.log
 	grep -q '^BENCH PASS' $(@D)/workload.log
 	mv $@.new $@
 
@@ -197,10 +219,14 @@ check-idle-power: $(CHECK_IDLE_ACTIVITY) $(CHECK_WORKLOAD_ACTIVITY)
 # The copies come from the layout under check: its netlist, its DEF and the idle activity
 # of the last check-idle-power, which must have run first. The hold-cell copy is checked
 # with limits that the unbroken netlist passes, so that only its garbled statement can fail it.
+# The macro lead copy must fail on the lead window and on nothing else, so its logs are
+# searched for any other failing line.
 CHECK_BAD := $(CHECKS_DIR)/bad
 CHECK_LAYOUT_DEF := $(CHECK_DB:.odb=.def)
-check_must_fail = if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-$(1) CHECK_STAGE=bad_$(1) $(2); \
-  then echo "bad inputs: check-$(1) passed its bad input"; exit 1; else echo "bad inputs: check-$(1) failed, as it must"; fi
+# $(call check_must_fail,CHECK,SETTINGS[,INPUT]) names the logs after INPUT where a check has several.
+check_must_fail = if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-$(1) CHECK_STAGE=bad_$(or $(3),$(1)) $(2); \
+  then echo "bad inputs: check-$(1)$(if $(3), on $(3)) passed its bad input"; exit 1; \
+  else echo "bad inputs: check-$(1)$(if $(3), on $(3)) failed, as it must"; fi
 
 check-bad-inputs: $(CHECKS_DIR)/netlist/$(CHECK_STAGE).v
 	mkdir -p $(CHECK_BAD)
@@ -210,15 +236,21 @@ check-bad-inputs: $(CHECKS_DIR)/netlist/$(CHECK_STAGE).v
 	python3 checks/bad_inputs.py slvt $(CHECK_LAYOUT_DEF) $(CHECK_BAD)/slvt.def
 	python3 checks/bad_inputs.py spare-inverter $(CHECK_LAYOUT_DEF) $(CHECK_BAD)/spares.def
 	python3 checks/bad_inputs.py clock $(CHECK_LAYOUT_DEF) $(CHECK_BAD)/clock.def
+	python3 checks/bad_inputs.py macro-lead $(CHECK_LAYOUT_DEF) $(CHECK_BAD)/macro_lead.def
 	python3 checks/bad_inputs.py m1-wire $(CHECK_LAYOUT_DEF) $(CHECK_BAD)/signal_layers.def
 	python3 checks/bad_inputs.py hold-statement $(CHECK_NETLIST) $(CHECK_BAD)/hold_cells.v
-	python3 checks/bad_inputs.py idle $(CHECK_ACTIVITY_DIR)/idle.saif $(CHECK_BAD)/idle.saif
+	$(strip python3 checks/bad_inputs.py idle $(CHECK_ACTIVITY_DIR)/idle.saif $(CHECK_BAD)/idle.saif $(CHECK_BAD_PERIOD))
 	$(call check_must_fail,reset,CHECK_NETLIST=$(CHECK_BAD)/reset.v)
 	$(call check_must_fail,scan-shift,CHECK_NETLIST=$(CHECK_BAD)/scan.v)
 	$(call check_must_fail,utilization,CHECK_FIRST_PLACEMENT=$(CHECK_BAD)/utilization.def)
 	$(call check_must_fail,slvt-share,CHECK_DB=$(CHECK_BAD)/slvt.def)
 	$(call check_must_fail,spares,CHECK_DB=$(CHECK_BAD)/spares.def)
 	$(call check_must_fail,clock-tree,CHECK_DB=$(CHECK_BAD)/clock.def)
+	$(call check_must_fail,clock-tree,CHECK_DB=$(CHECK_BAD)/macro_lead.def,macro-lead)
+	grep -h ': FAIL$$' $(CHECKS_DIR)/clock_tree/bad_macro-lead_slow.log $(CHECKS_DIR)/clock_tree/bad_macro-lead_fast.log \
+	  > $(CHECK_BAD)/macro_lead_faults.txt
+	grep -q ' macro lead ' $(CHECK_BAD)/macro_lead_faults.txt
+	! grep -v ' macro lead ' $(CHECK_BAD)/macro_lead_faults.txt
 	$(call check_must_fail,signal-layers,CHECK_DB=$(CHECK_BAD)/signal_layers.def)
 	$(call check_must_fail,hold-cells,CHECK_NETLIST=$(CHECK_BAD)/hold_cells.v \
 	  CHECK_HOLD_LIMITS="--max-total 100000 --max-scan-in 100000")

@@ -5,6 +5,19 @@ set design_file $::env(CHECK_DESIGN)
 set corner $::env(CHECK_CORNER)
 puts "clock_tree: reading $design_file at the $corner corner"
 
+# Macro clock lead window by corner, in ps
+# Every macro input needs about 50 ps of hold, so the macros are clocked ahead of the
+# flip-flops of their trunk. The lead comes out of the setup slack of the macros' write
+# paths (over 450 ps at 800 MHz, about 310 ps at 900 MHz). The fast corner's insertion is
+# about 0.57 of the slow one's, so its ceiling is lower.
+set lead_floor 0.0
+set lead_ceilings [dict create slow 160.0 fast 110.0]
+if {![dict exists $lead_ceilings $corner]} {
+  puts "clock_tree: no macro lead limit for the $corner corner: FAIL"
+  exit 1
+}
+set lead_ceiling [dict get $lead_ceilings $corner]
+
 # Read the design with one corner's libraries
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
@@ -162,6 +175,59 @@ foreach {clock domains} {clk {free front combiner decoder} reg_clk {reg_clk}} {
   if {$result eq "FAIL"} { set verdict FAIL }
   puts [format "clock_tree: %s %s port registers %d, %.1f to %.1f ps, farthest %.1f ps from the mean %.1f, limit %.1f ps: %s" \
     $corner $clock [llength $values] $low $high $deviation $mean $limit $result]
+}
+
+# Read the arrival at every clock pin of every macro
+# The timer counts only the read clock of a register file as a register clock pin, and the
+# write clock matters as much, so the pins are taken from the macros themselves.
+set macro_pins [dict create]
+set macros 0
+set missing {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  incr macros
+  set clock_pins 0
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin direction] ne "input" || ![get_property $pin is_clock]} continue
+    incr clock_pins
+    set full_name [get_full_name $pin]
+    set iterm [$inst findITerm [string range $full_name [expr {[string last / $full_name] + 1}] end]]
+    set net [$iterm getNet]
+    set trunk [expr {$net eq "NULL" ? "" : [trunk_of $net]}]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$trunk eq "" || ![string is double -strict $arrival]} {
+      lappend missing $full_name
+      continue
+    }
+    dict lappend macro_pins $trunk [list $full_name $arrival]
+  }
+  if {$clock_pins == 0} { lappend missing "[$inst getName] (no clock pin)" }
+}
+if {$macros == 0 || [llength $missing]} {
+  puts "clock_tree: $macros macros, [llength $missing] macro clock pins reach no clock port or have no arrival, first [lindex $missing 0]: FAIL"
+  exit 1
+}
+
+# Hold each macro clock pin within the window ahead of its trunk's flip-flops
+foreach trunk {free front combiner decoder reg_clk} {
+  if {![dict exists $macro_pins $trunk]} continue
+  set mean [lindex [spread [dict get $arrivals $trunk]] 2]
+  set leads {}
+  set outside {}
+  foreach entry [dict get $macro_pins $trunk] {
+    lassign $entry name arrival
+    set lead [expr {$mean - $arrival}]
+    lappend leads $lead
+    if {$lead < $lead_floor || $lead > $lead_ceiling} { lappend outside [list $name $lead] }
+  }
+  lassign [spread $leads] low high
+  set result [expr {[llength $outside] ? "FAIL" : "PASS"}]
+  if {$result eq "FAIL"} { set verdict FAIL }
+  puts [format "clock_tree: %s %s macro lead %.1f to %.1f ps on %d clock pins, window %.1f to %.1f ps: %s" \
+    $corner $trunk $low $high [llength $leads] $lead_floor $lead_ceiling $result]
+  foreach entry [lsort -real -decreasing -index 1 $outside] {
+    puts [format "clock_tree: %s %s lead %.1f ps, outside the window" $corner {*}$entry]
+  }
 }
 
 # Refuse figures from ideal or estimated clock wires

@@ -5,7 +5,6 @@ module reset_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CLK_PERIOD = 1.25;
   localparam real REG_PERIOD = 10.0;
   localparam int  RESET_CYCLES = 16;
   localparam int  IDLE_CYCLES = 400;
@@ -77,6 +76,7 @@ module reset_tb;
   );
 
   string design_name = "rtl";
+  real   clk_period = 1.25;
   logic  checking = 1'b0;
   int    samples = 0;
   int    unknowns = 0;
@@ -91,13 +91,16 @@ module reset_tb;
   endtask
 
   // Run both clocks
+  // The clk period is read here rather than with the other settings, so that it is known
+  // before the first edge is scheduled.
   initial begin
-    #(CLK_PERIOD / 2);
+    if ($value$plusargs("period_ns=%f", clk_period)) $display("reset: clk period %0.3f ns", clk_period);
+    #(clk_period / 2);
     forever begin
       clk = 1'b1;
-      #(CLK_PERIOD / 2);
+      #(clk_period / 2);
       clk = 1'b0;
-      #(CLK_PERIOD / 2);
+      #(clk_period / 2);
     end
   end
 
@@ -165,7 +168,7 @@ module reset_tb;
     repeat (3) @(posedge reg_clk);
 
     // Release and sample from the next edges on
-    #(CLK_PERIOD / 4);
+    #(clk_period / 4);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     $display("reset: released at %0.2f ns, %0d idle clk cycles follow", $realtime, IDLE_CYCLES);
