@@ -169,6 +169,9 @@ set setup_margin 20
 set hold_margin 15
 set slew_margin 10
 
+# Test pins free for the slew repair on global routes
+set route_slew_free_ports {scan_en}
+
 # Hold delay cells
 # HB4xp67 gives about the hold delay of three BUFx2 (42 against 14 ps at FF, 1.4 fF) in half
 # their area. The delay cells are freed only for the repairs that pad hold.

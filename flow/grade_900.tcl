@@ -1,3 +1,12 @@
-# 900 MHz grade: layout settings read after flow/config.tcl
-# Only the 900 MHz levels read this file. The core clock's period comes from their design
-# description (design_900.json) through the constraints.
+# 900 MHz grade settings
+
+# Slew repair before routing
+# Case analysis holds test_mode as well as scan_en, so the nets that only test_mode drives
+# escaped every repair before the eco stage. Both are freed on global routes.
+set route_slew_free_ports {scan_en test_mode}
+
+# Spare cells
+# The first 900 MHz layout grew from 6,883 um2 of cells at the spare stage to 7,566 um2 routed
+# (1.099), which left the spares at 2.03%. Sizing for 1.16 keeps the share near 2.1%, above the
+# floor with room for another 2% of growth.
+set spare_area_growth 1.16

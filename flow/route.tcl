@@ -38,13 +38,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair on global routes
-# The scan_en tree is freed for the slew repair as in the clock tree stage. Setup and hold are
-# repaired in one call, with the delay cells freed for it: setup repair alone was taken back for
-# costing hold slack, which the hold stage had already brought down to its margin.
+# The test pins in route_slew_free_ports are freed for the slew repair, as scan_en is in the
+# clock tree stage. Setup and hold are repaired in one call, with the delay cells freed for it:
+# setup repair alone was taken back for costing hold slack, which the hold stage had already
+# brought down to its margin.
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports $route_slew_free_ports]
 repair_design -slew_margin $slew_margin
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports $route_slew_free_ports]
 unset_dont_use $hold_delay_cells
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
