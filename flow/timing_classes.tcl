@@ -125,6 +125,18 @@ foreach {label nets expected} [list \
   puts "timing_classes: A1 hook nets, $label: [llength $nets]"
 }
 
+# Report each hook net's driver, load and worst slack through it
+# These size the hook drivers in A0 for the loads and slack that A1 gives them.
+foreach {name label} $hook_nets {
+  set net [get_nets $name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  set driver_text [expr {[llength $driver] ? "[get_full_name $driver] ([get_property [$driver instance] ref_name])" : "a port"}]
+  set paths [find_timing_paths -path_delay $path_delay -through $net -group_path_count 1 -endpoint_path_count 1]
+  set slack_text [expr {[llength $paths] ? [format "%.1f ps" [get_property [lindex $paths 0] slack]] : "none timed"}]
+  puts "timing_classes: hook $label $name, driver $driver_text, $loads loads, worst $check slack $slack_text"
+}
+
 # Class a path by its start, end and the nets it passes
 proc path_classes {end} {
   set names {}
