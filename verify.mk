@@ -49,7 +49,7 @@ signoff-grade: layout views a1 a1-views
 # Each grade's log goes to its own file, since the grades run at once.
 signoff-grade-%:
 	mkdir -p build
-	$(MAKE) --no-print-directory signoff-grade GRADE=$* 2>&1 | tee build/signoff_grade_$*.log > /dev/null
+	$(MAKE) -j 1 --no-print-directory signoff-grade GRADE=$* 2>&1 | tee build/signoff_grade_$*.log > /dev/null
 	@tail -n 3 build/signoff_grade_$*.log
 
 # All four levels, the 800 MHz layouts against release 1.1's, and the hand-off folder
@@ -73,7 +73,7 @@ $(RELEASE_1_1)/done:
 	rm -rf $(RELEASE_1_1)
 	git worktree prune
 	git worktree add --detach $(RELEASE_1_1) $(RELEASE_1_1_COMMIT)
-	$(MAKE) -C $(RELEASE_1_1) --no-print-directory layout a1-gds THREADS=$(THREADS) 2>&1 | tee build/release_1_1.log > /dev/null
+	$(MAKE) -j 1 -C $(RELEASE_1_1) --no-print-directory layout a1-gds THREADS=$(THREADS) 2>&1 | tee build/release_1_1.log > /dev/null
 	touch $@
 
 # The 800 MHz grade's final layouts against the rebuilt release and its recorded checksums
