@@ -270,6 +270,16 @@ proc hold_nets {flop} {
   }
   return $nets
 }
+
+# Tell whether a capture gate inverts its inputs
+# The capture gates that synthesis gives are and-or cells, or their inverting forms.
+proc capture_inverts {gate} {
+  set master [[$gate getMaster] getName]
+  if {[regexp {^(AOI|OAI|NAND|NOR)[0-9]} $master]} { return 1 }
+  if {[regexp {^(AO|OA|AND|OR)[0-9]} $master]} { return 0 }
+  error "a1: capture gate [$gate getName] is a $master, of neither polarity known"
+}
+
 set read_nets {}
 foreach flop $read_flops gate $read_gates {
   set held [hold_nets $flop]
@@ -314,7 +324,13 @@ foreach context {0 1 2 3} flop_rdata $read_flops gate $read_gates read_net $read
   set clear_driver [[driver $clear_net] getInst]
   set flag [take_spare {flop_a flop_b} [center $clear_driver] "sticky flag $context" [plain [[$block findNet clk] getName]]]
   lassign [take_pair [center $clear_driver] "flag $context kept unless cleared" "flag $context next state"] keep_gate next_gate
-  lassign [take_pair [center $gate] "flag $context read term" "STATUS bit $bit read data"] read_gate or_gate
+  set inverting [capture_inverts $gate]
+  if {$inverting} {
+    set read_gate [take_spare {mux} [center $gate] "flag $context read term, inverted"]
+    set or_gate [take_spare {mux} [center $gate] "STATUS bit $bit read data, inverted"]
+  } else {
+    lassign [take_pair [center $gate] "flag $context read term" "STATUS bit $bit read data"] read_gate or_gate
+  }
   if {$select_inverter eq ""} {
     set select_inverter [take_spare {inv_a inv_b mux_inv} [center $read_gate] "status_read_select inverted"]
     move_pin $select_inverter A $status_select
@@ -353,18 +369,33 @@ foreach context {0 1 2 3} flop_rdata $read_flops gate $read_gates read_net $read
   move_pin $flag_repeater Y $flag_far
 
   # Wire the read term in front of the capture gate
+  # An inverting capture gate takes its read data inverted, so there the flag clears that net
+  # instead: read_n & (select_n | flag_n), with the second AO22's B inputs left on its tie net.
   set term [new_net a1_flag_${context}_read]
-  move_pin $read_gate A $select_n
-  move_pin $read_gate B $flag_far
-  move_pin $read_gate Y $term
+  if {$inverting} {
+    move_pin $read_gate A1 $select_n
+    move_pin $read_gate A2 $select_n
+    move_pin $read_gate B1 $flag_far
+    move_pin $read_gate B2 $flag_far
+    move_pin $read_gate Y $term
+  } else {
+    move_pin $read_gate A $select_n
+    move_pin $read_gate B $flag_far
+    move_pin $read_gate Y $term
+  }
   set read_data [new_net a1_rdata_$bit]
   foreach iterm [$read_net getITerms] {
     if {[$iterm getInst] eq $gate} { move_pin $gate [[$iterm getMTerm] getName] $read_data }
   }
-  move_pin $or_gate A1 $read_net
-  move_pin $or_gate A2 $read_net
-  move_pin $or_gate B1 $term
-  move_pin $or_gate B2 $term
+  if {$inverting} {
+    move_pin $or_gate A1 $read_net
+    move_pin $or_gate A2 $term
+  } else {
+    move_pin $or_gate A1 $read_net
+    move_pin $or_gate A2 $read_net
+    move_pin $or_gate B1 $term
+    move_pin $or_gate B2 $term
+  }
   move_pin $or_gate Y $read_data
   puts "a1: flag $context from clip [$clip_net getName] and reset [$reset_net getName]"
 }
