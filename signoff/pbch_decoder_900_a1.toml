@@ -1,5 +1,5 @@
 # The respin writes frozen.toml with the nets that it rewires, which the comparison with A0 leaves out
-include = ["signoff/pbch_decoder_900.limits.toml", "build/a1_900/frozen.toml"]
+include = ["signoff/pbch_decoder_900_a1.limits.toml", "build/a1_900/frozen.toml"]
 design = "build/a1_900/design.json"
 
 # A0's finished layout, which the respin starts from
