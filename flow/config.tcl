@@ -159,6 +159,7 @@ set constant_fanout_limit 16
 set hook_driver_sizes {
   {u_regs/sticky_clear_strobe\[*\]} {NOR2x2 INVx3}
 }
+set hook_drivers_fixed 0
 
 # Timing repair
 # The macros' inputs need about 50 ps of hold at every corner, which their branch's lead and

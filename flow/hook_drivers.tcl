@@ -17,12 +17,19 @@ proc hook_swap {inst size load} {
   if {$new_function ne $function} { error "hooks: [$inst getName] is $old, not a $new_function" }
   if {$drive >= $new_drive} {
     puts "hooks: [$inst getName] ($old) drives $load and keeps its size"
-    return
+  } else {
+    set master [[ord::get_db] findMaster $new]
+    if {$master eq "NULL"} { error "hooks: no master $new" }
+    $inst swapMaster $master
+    puts "hooks: [$inst getName] drives $load and goes from $old to $new"
   }
-  set master [[ord::get_db] findMaster $new]
-  if {$master eq "NULL"} { error "hooks: no master $new" }
-  $inst swapMaster $master
-  puts "hooks: [$inst getName] drives $load and goes from $old to $new"
+
+  # Keep the size through later repairs where the grade asks for it
+  # Those repairs see only A0's load and may take the driver back down.
+  if {$::hook_drivers_fixed} {
+    $inst setDoNotTouch 1
+    puts "hooks: [$inst getName] is held at [[$inst getMaster] getName] through later repairs"
+  }
 }
 
 proc hook_loads {net} {
