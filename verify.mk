@@ -30,7 +30,9 @@ early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan/$(DESIGN).def --out $(SIGNOFF_OUT)/early$(GRADE_SUFFIX) -j $(THREADS)
 
 # Everything CI runs on a landing
+# The function does not depend on the grade, so only the early layout runs for both.
 ci: model-test function early
+	$(MAKE) --no-print-directory early GRADE=900
 
 # Speed grades
 # Both grades build and sign off side by side, each in its own folders, while release 1.1's
