@@ -384,8 +384,9 @@ plan alone. Five findings came back.
      - moderate
      - The integration notes state the lead and its range at the slow and
        fast corners, and give the flip-flops' insertion apart from the
-       macros'. The own clock-tree check prints the macro pins' range per
-       trunk but does not hold it to a window.
+       macros'. Since release 1.2 the own clock-tree check also holds every
+       macro clock pin's lead on its trunk's flip-flops to 0 to 160 ps at
+       the slow corner and 0 to 110 ps at the fast one, in both grades.
      - integration notes, Clock tree; ``check-clock-tree`` log
    * - M4
      - The counts of hold cells at SRAM pins in the plan and in the change
@@ -403,3 +404,54 @@ plan alone. Five findings came back.
        as the stitching did, and keeps 1.0's eight chains and their lengths
        (seven of 1,349 or 1,350 on ``clk`` and 81 on ``reg_clk`` in run 22).
      - ``check-scan-shift``, sign-off crossings
+
+Review of the 900 MHz grade plan
+--------------------------------
+
+The plan for the 900 MHz speed grade was reviewed with the requirements and
+the plan alone, and three findings came back. Each row gives the run or
+check that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A 900 MHz fix placed in a script that the 800 MHz levels also run
+       (east placement of ``u_results``, SLVT, gate sizes) would change the
+       released A0, whose masks A1 is a metal change to. An RTL change for
+       both grades would do the same and undo the two selection cycles.
+     - serious
+     - The RTL is the same for both grades. Every 900 MHz setting lives in
+       ``flow/grade_900.tcl``, which only ``GRADE=900`` reads, and a shared
+       script takes a new step only through a setting whose 800 MHz value
+       gives release 1.1's commands. A difference in the 800 MHz layouts is
+       a build fault.
+     - ``make signoff``: the 800 MHz A0 and A1 final DEF compared with a
+       rebuild of release 1.1 and its recorded checksums byte for byte, GDS
+       by XOR on every layer (``runs/grade_900.rst``)
+   * - G2
+     - A1's new logic is spare cells of fixed size and threshold, and its
+       loads are absent from A0's netlist, so an A0 closed alone at 900 MHz
+       could leave A1's strobe, set-pulse and tie paths failing with no fix
+       left.
+     - moderate
+     - The unchanged respin ran on the first routed 900 MHz A0 (run 24), and
+       A1 was timed at 1.111 ns before A0's settings were final. A1's hook
+       paths are a class of the endpoint table, each hook net is reported
+       with its driver, load and slack, and A0 is also timed with
+       ``tie_agree_first`` held at one.
+     - A1 timing table of run 24 in ``runs/grade_900.rst``;
+       ``pbch_decoder_900_a1`` sign-off slack
+   * - G3
+     - The plan's standard-cell area target for 900 MHz (8,000 um2) was
+       looser than release 1.1's 7,750 um2, which the plan also kept.
+     - minor
+     - One target, 7,750 um2, in the limits of both 900 MHz levels.
+     - sign-off goal ``cell_area_um2`` on ``pbch_decoder_900`` and
+       ``pbch_decoder_900_a1``

@@ -1,8 +1,9 @@
 PBCH decoder integration notes
 ==============================
 
-The block is hardened flat as one hard macro, ``pbch_decoder``, on ASAP7. Its
-die is 182.952 by 141.210 um with a core of 180.792 by 139.050 um, and it
+The block is hardened flat as one hard macro, ``pbch_decoder``, on ASAP7, in
+two speed grades: 800 MHz (released in 1.1 and unchanged since) and 900 MHz.
+Both grades have the same die, pins, floorplan and function. Its die is 182.952 by 141.210 um with a core of 180.792 by 139.050 um, and it
 holds 16 register file banks along the north and south edges and three decoder
 SRAMs in the east. This note tells you what the layout flow hands over, how
 the clock tree and routing are built, and what the next level must allow for.
@@ -15,7 +16,9 @@ You build the layout and the views from a clean checkout with::
    make layout views picture THREADS=8
 
 ``make layout`` runs every stage from synthesis to the merged GDS, each stage
-only when the content of its inputs has changed. On eight threads the stages
+only when the content of its inputs has changed. Add ``GRADE=900`` to any
+target for the 900 MHz grade, whose files lie under ``build/flow_900/``
+and ``build/a1_900/`` in place of ``build/flow/`` and ``build/a1/``. On eight threads the stages
 after synthesis take about five minutes together. Tool versions and the tool
 behind each step are listed in ``tools/README.rst``.
 
@@ -84,9 +87,12 @@ that ``reg_clk`` (79 registers) always has a tree.
 
 The macros are clocked ahead of the flip-flops of their trunk on purpose.
 Every macro input needs 50 ps of hold, while the macros' write paths keep
-over 450 ps of setup slack and their read paths over 750 ps, so the lead
-saves hold cells and costs no setup that matters. The own clock-tree check
-gives these arrivals on the final layout, with extracted wires:
+over 450 ps of setup slack at 800 MHz (about 310 ps at 900 MHz) and their
+read paths over 750 ps, so the lead saves hold cells and costs no setup
+that matters. The own clock-tree check holds every macro clock pin's lead on
+the mean of its trunk's flip-flops between 0 and 160 ps at the slow corner
+and between 0 and 110 ps at the fast one. It gives these arrivals on the
+final 800 MHz layout, with extracted wires:
 
 ========  ======  =================  =================
 trunk     corner  flip-flops         macro clock pins
@@ -97,30 +103,51 @@ decoder   slow    343.3 to 360.8 ps  226.1 to 236.1 ps
 decoder   fast    192.4 to 203.6 ps  132.6 to 141.0 ps
 ========  ======  =================  =================
 
+The 900 MHz layout gives these, from its own clock-tree check. Its leads,
+over both clock pins of every register file, are 40.7 to 104.1 ps at the
+slow corner and 13.3 to 55.8 ps at the fast one:
+
+========  ======  =================  =================
+trunk     corner  flip-flops         macro clock pins
+========  ======  =================  =================
+combiner  slow    324.4 to 337.7 ps  260.7 to 290.6 ps
+combiner  fast    184.4 to 194.9 ps  150.4 to 177.3 ps
+decoder   slow    325.7 to 343.7 ps  228.2 to 242.9 ps
+decoder   fast    183.2 to 195.1 ps  131.4 to 143.3 ps
+========  ======  =================  =================
+
 The figures below are from sign-off, as the mean arrival at the registers.
+The trees of the two grades are built the same way, and differ only as
+their placements do.
 
-=========  =======  =========  =======
-clock      slow     typical    fast
-=========  =======  =========  =======
-clk        317 ps   230 ps     182 ps
-reg_clk    188 ps   133 ps     103 ps
-=========  =======  =========  =======
+=========  =====  =======  =========  =======
+clock      grade  slow     typical    fast
+=========  =====  =======  =========  =======
+clk        800    317 ps   230 ps     182 ps
+clk        900    297 ps   216 ps     172 ps
+reg_clk    800    188 ps   133 ps     103 ps
+reg_clk    900    166 ps   123 ps     100 ps
+=========  =====  =======  =========  =======
 
-Skew between registers on a path is 33 ps, and the largest clock pin slew at
-typical is 38 ps. The registers at the ports lie within 15.0 ps of the mean
-arrival of their clock. These figures are from the A0 release run of
-``runs/release_1_1.rst``.
+At 800 MHz, skew between registers on a path is 33 ps, and the largest
+clock pin slew at typical is 38 ps. The registers at the ports lie within
+15.0 ps of the mean arrival of their clock. At 900 MHz the same figures are
+34.4 ps of skew, 38.0 ps of slew and 19.5 ps at the ports. These figures are from the A0 release runs of
+``runs/release_1_1.rst`` and ``runs/release_1_2.rst``.
 
 The worst slacks at sign-off, over both modes, are these. A1 differs from A0
-only on the rewired flag paths, which keep 213 ps of setup slack or more
-since A0 sizes the drivers that they share with it.
+only on the rewired flag paths, which keep 191 ps of setup slack or more at
+900 MHz (213 ps at 800 MHz), since A0 sizes the drivers that they share
+with it.
 
-========  ==================  ==================
-revision  setup (slow)        hold (fast)
-========  ==================  ==================
-A0        +124.6 ps           +13.6 ps
-A1        +124.6 ps           +13.6 ps
-========  ==================  ==================
+=====  ========  ==================  ==================
+grade  revision  setup (slow)        hold (fast)
+=====  ========  ==================  ==================
+800    A0        +124.6 ps           +13.6 ps
+800    A1        +124.6 ps           +13.6 ps
+900    A0        +50.4 ps            +12.5 ps
+900    A1        +47.2 ps                +12.5 ps
+=====  ========  ==================  ==================
 
 Sign-off times the flat layout one corner at a time, with its own extraction
 of the routed wires, 5% on-chip variation and the clock uncertainties of the
@@ -129,7 +156,7 @@ runs of ``runs/release_1_1.rst``. The views are timed in the same way from the
 final database, one corner in each session, with the flow's own extraction
 and the functional constraints without ``set_driving_cell``.
 
-The hold margin of 13.6 ps leaves room for flat timing at the next level,
+The hold margins of 13.6 ps (800 MHz) and +12.5 ps (900 MHz) leave room for flat timing at the next level,
 which can read hold inside a block a few picoseconds worse than the block
 alone. Time hold flat across the block as well as on the fast model. A hold miss on a
 path inside the block cannot be mended at the top, only by a change of the
@@ -184,7 +211,9 @@ where they miss, takes the wires off every net whose pins changed, moved or
 took another master, and routes those nets again. On the final layout it
 resized the ``test_mode`` inverter that selects both reset bypasses, whose
 100 um net had read 380 ps at sign-off against 320 ps, and routed two nets
-again. To time it with
+again. The 900 MHz grade frees both test pins for the slew repair on global
+routes as well, so such nets are repaired before routing, and its eco stage
+found no slew miss. To time it with
 a sign-off run's own parasitics rather than the flow's extraction, you name
 that run's folder::
 
@@ -194,12 +223,13 @@ What the next level must allow for
 ----------------------------------
 
 * The static drop limit of 2% per rail is shared between the levels, because
-  their drops add. Fed over all of its M9 straps, the block drops 0.94% on VDD
-  and 0.82% on VSS at its workload power of 39.35 mW (typical corner, with the
-  specification's estimate for each macro), so the level above has 1.06% and
-  1.18% left.
-* The block's clock latency is the one in the table above. Balance the top's
-  tree to it, and read hold from the fast model.
+  their drops add. Fed over all of its M9 straps, the 800 MHz block drops
+  0.94% on VDD and 0.82% on VSS at its workload power of 39.35 mW (typical
+  corner, with the specification's estimate for each macro), so the level
+  above has 1.06% and 1.18% left. The 900 MHz block drops 1.04% / 0.92%TEXT.
+* The block's clock latency is the one in the table above for its grade.
+  Balance the top's tree to it, and read hold from the fast model of the
+  grade that you place.
 * The abstract blocks M1 to M9 over the whole die, so the top routes no
   signal across the block.
 * Each reset pin must be held low for at least four cycles of its own clock,
@@ -221,6 +251,8 @@ Revisions
 A1 is a metal-only respin of A0 (``doc/respin.rst``). Both revisions ship
 and have the same die, pins, abstract and placement. Their timing models
 differ only on the paths of the rewired nets. ``make handoff`` puts both
-databases, DEF and GDS files and view sets in ``build/handoff/a0`` and
-``build/handoff/a1``, with A1's spare-cell map and its XOR against A0 and a
-list of checksums.
+grades' databases, DEF and GDS files and view sets in
+``build/handoff/800mhz/a0``, ``build/handoff/800mhz/a1``,
+``build/handoff/900mhz/a0`` and ``build/handoff/900mhz/a1``, with each A1's
+spare-cell map and its XOR against its A0, and one list of checksums. Each
+grade's Liberty views are timed at that grade's clock.

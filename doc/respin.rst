@@ -70,6 +70,20 @@ and ``reset_n`` the synchronized core reset:
 * read = AO22(old, old, term, term), which is the old read term of bit 24 + c
   or the flag.
 
+Where the gate in front of ``u_regs/cross_rdata[24 + c]`` inverts (an AOI,
+OAI, NAND or NOR cell), the old read term arrives there inverted, and ORing
+the flag into it would clear the bit instead of setting it. The script then
+takes two AO22 cells for the read term in place of the NOR2 and AO22:
+
+* term_n = AO22(select_n, select_n, QN, QN), which is not (select and F),
+* read_n = AO22(old_n, term_n, 0, 0), with the B inputs left on the cluster's
+  tie-low net, which is the inverted old term and not the flag.
+
+The cell count is the same. The 800 MHz netlist has and-or gates in front
+of all four bits. The 900 MHz synthesis maps bit 27's as an OAI22, and the
+first 900 MHz A1 (run 25) was caught by sign-off's equivalence check on
+``u_regs.cross_rdata[27]`` before the script knew this case.
+
 The clip pulse and the flag each cross about 90 um between the combiner, the
 clear strobe's driver and the read data. Each goes through a spare XOR2x2
 whose other input stays on its cluster's tie-low net, so that it passes the
@@ -386,3 +400,59 @@ routed again. A1's worst setup path is now A0's own, from ``res_ready`` into
 paths through the four clear strobes keep +301.1, +252.8, +294.4 and
 +213.9 ps, against +38.5 ps for the worst of them in release 1.0. Figures are
 from the A1 release run of ``runs/release_1_1.rst``.
+
+The 900 MHz grade
+~~~~~~~~~~~~~~~~~
+
+The same script makes the 900 MHz grade's A1 from that grade's A0, with
+``GRADE=900``. It first ran unchanged on the first routed 900 MHz A0 (run 24
+of ``runs/runs.rst``), and A1 was timed at 1.111 ns before any setting of A0
+was final. Every hook path kept at least +136 ps there, so no hook needed a
+new size for timing. Two things came up on the later runs
+(``runs/grade_900.rst``):
+
+* The 900 MHz synthesis maps the capture gate of STATUS bit 27 as an OAI22,
+  and the script now clears that inverted net instead of ORing into it (see
+  Gates above). The earlier A1 failed sign-off's equivalence check there.
+* The repair on global routes sees no load on the clear strobes in A0 and
+  took their drivers back to NOR2x1 and the shared term to INVx1. The 900 MHz
+  grade sets ``hook_drivers_fixed``, which holds the drivers that
+  ``flow/hook_drivers.tcl`` sizes through every later repair.
+
+On the release layout (run 26), with A1's sign-off parasitics at SS and the
+core clock at 1.111 ns, the hooks read as follows:
+
+========================================  =========================  =====  ==================
+hook net                                  driver in A1               loads  setup slack
+========================================  =========================  =====  ==================
+``u_regs/sticky_clear_strobe[3:0]``       NOR2x2 R, held from A0     1      +191.7 to +254.6 ps
+set pulses of ``u_combiner/evt_clip[c]``  A0's SDFHx1 R flip-flop    3      +445.1 to +500.7 ps
+``u_decoder/u_select/tie_agree_first``    spare INVx1 R              7      constant
+read terms and read data of bits 24-27    spare NOR2x1 and AO22x1 R  1-2    +283.0 ps or more
+========================================  =========================  =====  ==================
+
+A1's worst path is A0's own, ``res_ready`` into ``u_results/stored[2]``, as
+in A0. The worst path through a hook runs from the STATUS write decode
+through the strobe of context 3 into its flag, +191.7 ps:
+
+======  ==========================================================  =====  =======
+stage   cells (A0 unless named spare)                               delay  arrival
+                                                                    (ps)   (ps)
+======  ==========================================================  =====  =======
+1       ``u_regs/access_addr[9]``, SDFHx1 R, QN                     114.6  423.6
+2-5     address decode: AND4x1, AND5x1, AND2x2, OR4x1, AOI21x1 R    279.8  703.4
+6-9     STATUS write decode: OA211x2, INVx1, OR2x2, INVx1 R         144.1  847.5
+10      ``_53516_``, AND3x2 R, 16 loads                             75.7   923.2
+11      shared term ``_53540_``, INVx3 R                            57.4   980.6
+12      strobe 3 driver ``_71071_``, NOR2x2 R                       39.1   1019.7
+13      ``spare_55_nor``, NOR2x1 R, flag kept unless cleared        21.2   1040.9
+14      ``spare_55_mux``, AO22x1 R, next state                      83.4   1124.3
+15      wire to ``spare_68_flop_b`` D, SDFHx1 R                     3.0    1127.3
+======  ==========================================================  =====  =======
+
+The launch clock arrives at 309.1 ps. The capture clock reaches the flag at
+1,377.4 ps, and after 40 ps of uncertainty, 35.6 ps of common-path
+pessimism given back and 54.0 ps of setup, the data are required at
+1,319.0 ps. The figures come from ``flow/timing_classes.tcl`` and a path
+report on the A1 sign-off parasitics of run 26, which the release rebuilt
+byte for byte.

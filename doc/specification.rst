@@ -381,7 +381,7 @@ hypothesis.
 Clocks and resets
 -----------------
 
-``clk`` (800 MHz) clocks the whole core. ``reg_clk`` (100 MHz, asynchronous
+``clk`` (800 MHz, or 900 MHz in the faster speed grade) clocks the whole core. ``reg_clk`` (100 MHz, asynchronous
 to ``clk``) clocks only the register port side. Three coarse clock gates
 beside the clock root stop the trunks of the input unit and mask generator,
 of the combiner with its banks, and of the decoder with its SRAMs. The
@@ -493,3 +493,38 @@ results             625 ps                      ``clk``
 register port       4.5 ns each way             ``reg_clk``
 scan shift          5 ns each way               100 MHz
 ==================  ==========================  ============
+
+Speed grades
+~~~~~~~~~~~~
+
+The block is built in two speed grades from the same RTL, testbench, pins,
+modes and floorplan. They differ only in the period of ``clk`` and in the
+layout settings that the faster grade adds.
+
+==================================  ==========================  ==========================
+item                                800 MHz grade (released)    900 MHz grade
+==================================  ==========================  ==========================
+sign-off levels, A0 and A1          ``pbch_decoder``,           ``pbch_decoder_900``,
+                                    ``pbch_decoder_a1``         ``pbch_decoder_900_a1``
+``clk`` period at SS                1.25 ns                     1.111 ns
+bound on crossings and              1.25 ns                     1.111 ns
+asynchronous inputs
+``reg_clk``, scan shift             100 MHz each                100 MHz each
+port budgets outside the block      as in the table above       as in the table above
+decode time of one hypothesis       7.2 us (5,730 cycles)       6.4 us (5,730 cycles)
+design description                  ``design.json``             ``design_900.json``
+layout settings                     ``flow/config.tcl``         ``flow/config.tcl``, then
+                                                                ``flow/grade_900.tcl``
+==================================  ==========================  ==========================
+
+The port budgets stay absolute in both grades, since the demodulator's
+output delay and the wire to the cell-search controller do not scale with
+this block's clock. Inside the block a result path therefore has 446 ps at
+900 MHz where it has 585 ps at 800 MHz.
+
+The period is given once, in the level's design description, and the
+functional constraints read it from there (``DESIGN_DESCRIPTION`` names the
+file). The 800 MHz grade is released and never changes: it builds from
+release 1.1's RTL, constraints and settings, and ``make signoff`` compares
+its final layouts with release 1.1's. Build the faster grade with
+``GRADE=900`` on any make target.
