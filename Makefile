@@ -26,6 +26,9 @@ BUILD := build/flow_$(GRADE)
 GRADE_FILES := $(DESIGN_DESCRIPTION) flow/grade_$(GRADE).tcl
 GRADE_ENV := DESIGN_DESCRIPTION=$(DESIGN_DESCRIPTION) GRADE_SETTINGS=flow/grade_$(GRADE).tcl
 endif
+
+# The README shows the released grade's A0, and another grade's picture stands beside it in doc/.
+PICTURE := $(if $(filter 800,$(GRADE)),doc/layout.png,doc/layout_$(GRADE).png)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
@@ -69,7 +72,7 @@ eco: $(ECO)
 finish: $(FINAL)
 layout: $(GDS)
 views: $(VIEWS)
-picture: doc/layout.png
+picture: $(PICTURE)
 
 # Content stamps
 # A stage reruns when the hash of its inputs changes, not when a file is merely touched:
@@ -210,7 +213,7 @@ handoff-grade: $(VIEWS) $(A1_VIEWS) $(A1_XOR)
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURE_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
-doc/layout.png: $(GDS) flow/picture.py
+$(PICTURE): $(GDS) flow/picture.py
 	$(PICTURE_PYTHON) flow/picture.py $(BUILD)/final/$(DESIGN).def $@ $(PICTURE_LEFS) 2>&1 | tee $(BUILD)/final/picture_log.txt
 
 # Continuous integration
