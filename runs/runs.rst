@@ -35,6 +35,10 @@ run    change                               reached     setup WNS   TNS     hold
 21     run 20 with ICGx3 coarse gates       route       +68 ps      0       +9.9 ps     0         0       13,805
 22     run 20, spares for 1.12 growth       sign-off    +125 ps     0       +13.6 ps    0         0       13,790
 23     release 1.1, clean clone of d023c30  release     +125 ps     0       +13.6 ps    0         0       13,790
+24     900 MHz, the 800 MHz settings        timing      +55.6 ps    0       +8.5 ps     0         0       13,826
+25     test pins free on routes, spares     sign-off    +73.3 ps    0       +12.7 ps    0         0       13,855
+26     hook drivers held at A1 sizes        sign-off    +50.4 ps    0       +12.5 ps    0         0       13,892
+27     release 1.2, clean clone of 3ddedfe  release     +50.4 ps    0       +12.5 ps    0         0       13,892
 =====  ===================================  ==========  ==========  ======  ==========  ========  ======  ==========
 
 Runs 1 to 5 are recorded in ``route_macro_pins.rst``, runs 5, 7 and 8 in
@@ -81,3 +85,13 @@ commit d023c30, and their final DEF files equalled the work tree's byte for
 byte. ``signoff run --release`` then gave SIGNOFF PASS on both
 configurations. Its row gives A0's figures, and A1's setup and hold slacks
 are the same to 0.1 ps.
+
+Runs 24 to 26 are the 900 MHz grade (``grade_900.rst``), built with
+``GRADE=900`` from the same RTL, so their slacks are at 1.111 ns. Run 24 was
+judged by the sign-off timing checks alone, run 25 by whole sign-off runs of
+A0 and A1, and run 26 by a whole sign-off run of its A1 (29 passed, record
+failed for want of a row) and by release 1.2's runs, which rebuilt it byte
+for byte. Run 27 is release 1.2 (``release_1_2.rst``):
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` rebuilt run 26 and its A1,
+rebuilt the 800 MHz levels, which equalled release 1.1 byte for byte, and
+signed off all four levels. Its row gives the 900 MHz A0's figures.
