@@ -222,6 +222,9 @@ check-idle-power: $(CHECK_IDLE_ACTIVITY) $(CHECK_WORKLOAD_ACTIVITY)
 # The macro lead copy must fail on the lead window and on nothing else, so its logs are
 # searched for any other failing line.
 CHECK_BAD := $(CHECKS_DIR)/bad
+# A level whose settings plan a utilization of their own is also judged, on its unbroken first
+# placement, by the released levels' settings (52%), and must fail there.
+CHECK_OWN_UTILIZATION := $(filter compact,$(GRADE))
 CHECK_LAYOUT_DEF := $(CHECK_DB:.odb=.def)
 # $(call check_must_fail,CHECK,SETTINGS[,INPUT]) names the logs after INPUT where a check has several.
 check_must_fail = if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-$(1) CHECK_STAGE=bad_$(or $(3),$(1)) $(2); \
@@ -243,6 +246,7 @@ check-bad-inputs: $(CHECKS_DIR)/netlist/$(CHECK_STAGE).v
 	$(call check_must_fail,reset,CHECK_NETLIST=$(CHECK_BAD)/reset.v)
 	$(call check_must_fail,scan-shift,CHECK_NETLIST=$(CHECK_BAD)/scan.v)
 	$(call check_must_fail,utilization,CHECK_FIRST_PLACEMENT=$(CHECK_BAD)/utilization.def)
+	$(if $(CHECK_OWN_UTILIZATION),$(call check_must_fail,utilization,GRADE_ENV=DESIGN_DESCRIPTION=$(DESIGN_DESCRIPTION),released-target))
 	$(call check_must_fail,slvt-share,CHECK_DB=$(CHECK_BAD)/slvt.def)
 	$(call check_must_fail,spares,CHECK_DB=$(CHECK_BAD)/spares.def)
 	$(call check_must_fail,clock-tree,CHECK_DB=$(CHECK_BAD)/clock.def)

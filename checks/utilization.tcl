@@ -49,7 +49,9 @@ dict for {kind area} $areas {
 }
 puts [format "utilization: core   %9.1f um2 (%.3f x %.3f um)" $core_area [microns [$core dx]] [microns [$core dy]]]
 set figure [expr {100.0 * $used / $core_area}]
-set target 52.0
+# The planned figure is the level's own setting: 52% for the released levels' outline, and
+# the figure that a derivative's settings give for its own outline.
+set target [expr {100.0 * $target_utilization}]
 set band 2.0
 set verdict [expr {abs($figure - $target) <= $band ? "PASS" : "FAIL"}]
 puts [format "utilization: cells, taps and macros %.1f%% of the core, limit %.1f%% +- %.1f: %s" $figure $target $band $verdict]
