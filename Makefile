@@ -12,13 +12,24 @@ THREADS ?= 4
 # Any other grade has its own design description (which names the core clock's period), its own
 # build folders and sign-off levels, and its own layout settings in flow/grade_GRADE.tcl, which
 # only that grade reads.
+# The compact derivative is selected the same way: it keeps the 800 MHz grade's design
+# description, and so its netlist, and has its own layout settings, floorplan script and
+# arrangement check.
 GRADE ?= 800
+FLOORPLAN_SCRIPT := flow/floorplan.tcl
 ifeq ($(GRADE),800)
 DESIGN_DESCRIPTION := design.json
 LEVEL := $(DESIGN)
 BUILD := build/flow
 GRADE_FILES :=
 GRADE_ENV :=
+else ifeq ($(GRADE),compact)
+DESIGN_DESCRIPTION := design.json
+LEVEL := $(DESIGN)_compact
+BUILD := build/flow_compact
+GRADE_FILES := flow/grade_compact.tcl
+GRADE_ENV := DESIGN_DESCRIPTION=$(DESIGN_DESCRIPTION) GRADE_SETTINGS=flow/grade_compact.tcl
+FLOORPLAN_SCRIPT := flow/floorplan_compact.tcl
 else
 DESIGN_DESCRIPTION := design_$(GRADE).json
 LEVEL := $(DESIGN)_$(GRADE)
@@ -85,7 +96,7 @@ endef
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) constraints/func.sdc $(SYNTHESIS_FILES) $(GRADE_FILES))
+	$(call stamp,$(RTL_FILES) $(DESIGN_DESCRIPTION) constraints/func.sdc $(SYNTHESIS_FILES))
 
 $(NETLIST): $(BUILD)/synth/inputs.sha
 	@echo "synthesis: $(words $(RTL_FILES)) files"
@@ -94,10 +105,10 @@ $(NETLIST): $(BUILD)/synth/inputs.sha
 
 # Floorplan, power grid and scan flip-flops
 $(BUILD)/floorplan/inputs.sha: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) flow/config.tcl flow/floorplan.tcl flow/pdn.tcl constraints/func.sdc $(LAYOUT_FILES) $(GRADE_FILES))
+	$(call stamp,$(NETLIST) flow/config.tcl $(FLOORPLAN_SCRIPT) flow/pdn.tcl constraints/func.sdc $(LAYOUT_FILES) $(GRADE_FILES))
 
 $(FLOORPLAN): $(BUILD)/floorplan/inputs.sha
-	$(LAYOUT_ENV) $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(@D)/log.txt
+	$(LAYOUT_ENV) $(LAYOUT) $(FLOORPLAN_SCRIPT) 2>&1 | tee $(@D)/log.txt
 
 # Global placement
 $(BUILD)/global/inputs.sha: $(FLOORPLAN) FORCE
@@ -188,10 +199,10 @@ $(VIEWS): $(BUILD)/views/inputs.sha
 	done
 
 # Hand-off
-# Each grade's databases, DEF, GDS and views of both revisions, with A1's spare-cell map and XOR
+# Each level's databases, DEF, GDS and views of both revisions, with A1's spare-cell map and XOR
 # result, gathered in one folder with a list of checksums.
 HANDOFF := build/handoff
-HANDOFF_GRADE := $(HANDOFF)/$(GRADE)mhz
+HANDOFF_GRADE := $(HANDOFF)/$(if $(filter compact,$(GRADE)),compact,$(GRADE)mhz)
 
 .PHONY: handoff handoff-grade
 handoff:
@@ -229,6 +240,18 @@ ci-flow: $(SCAN)
 
 check-floorplan: $(PLACE)
 	CHECK_DESIGN=$(BUILD)/place/$(DESIGN).def $(LAYOUT_ENV) $(LAYOUT) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check_floorplan.txt
+
+# Global route of a floorplan trial, from the hold stage, with the route guides and the
+# congestion map by tile and unit
+.PHONY: trial-route
+trial-route: $(HOLD)
+	mkdir -p $(BUILD)/trial_route
+	$(LAYOUT_ENV) $(LAYOUT) flow/trial_route.tcl 2>&1 | tee $(BUILD)/trial_route/log.txt
+	python3 flow/congestion_tiles.py --def $(BUILD)/trial_route/$(DESIGN).def --guides $(BUILD)/trial_route/$(DESIGN).guide \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --adjustment 0.25 --group selection=u_decoder/u_select/ --group stages=u_decoder/slot_stages \
+	  --out $(BUILD)/trial_route/congestion_tiles.txt
 
 clean-flow:
 	rm -rf $(BUILD)
