@@ -32,9 +32,10 @@ set floorplan_arrangement east_span
 set lane_channel 11.34
 
 # Strip east of mem c (east_span)
-# The results and register-port cells measured 428 um2 (713 um2 at a density of 0.6). The
-# column above and below mem c holds about 310 um2 of rows, and the rest over the 38 um east
-# gap takes about 11 um.
+# The results and register-port cells measured 428 um2 (713 um2 at a density of 0.6); the column
+# above and below mem c holds about 310 um2 of rows, and 11 um over the 38 um east gap was to take
+# the rest. The strip keeps no rows, though (10.5 um inside the keep-out, under row_min_width), so
+# it carries the east pins' wires, and those cells take the rows above and below mem c.
 set east_strip 11.0
 
 # Strip west of the middle pairs (middle_pairs)
