@@ -455,3 +455,154 @@ check that now covers it.
      - One target, 7,750 um2, in the limits of both 900 MHz levels.
      - sign-off goal ``cell_area_um2`` on ``pbch_decoder_900`` and
        ``pbch_decoder_900_a1``
+
+Review of the compact derivative plan
+-------------------------------------
+
+The plan for release 1.3, a derivative of the 800 MHz A0 and its A1 in at
+most 20,700 um2, was reviewed with the requirements and the plan alone, and
+four findings came back. Each row gives the run or check that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - At the die goal, cells, taps and macros fill 66% of the core at first
+       placement, but the own utilization check had 52 +- 2% written into
+       it, so ``make signoff`` would fail the derivative by 12 points. A
+       figure read by the CI floorplan check alone would pass CI and fail
+       only at sign-off.
+     - serious
+     - Neither target changes. 52% is the released levels' outline, which
+       they keep, and the derivative's outline has its own 66 +- 2%. The
+       utilization check takes each level's planned figure from its settings
+       (the released levels' commands are unchanged), and on the derivative
+       it must also fail when judged by the released settings.
+     - ``check-utilization`` on every level in ``make signoff`` (65.5% on
+       the derivative); its failing run against 52% in
+       ``runs/floorplan_compact.rst`` and in ``check-bad-inputs``
+   * - D2
+     - A settings file alone cannot make a new arrangement. The released
+       floorplan stage would meet a 175.0 um north edge in a 161.6 um core
+       and widen the core past the die goal, and the floorplan check has the
+       released arrangement written into it. Editing those scripts changes
+       what the released levels run.
+     - moderate
+     - The derivative has a floorplan script (``flow/floorplan_compact.tcl``)
+       and a floorplan-check table (``flow/check_arrangement_compact.tcl``)
+       of its own, selected with its settings and build folders. The
+       released levels keep their stages, and their final DEF and GDS are
+       compared with release 1.2's.
+     - ``make signoff`` (``release-compare``); the 800 MHz and 900 MHz A0
+       and A1 rebuilt equal to release 1.2's checksums
+       (``runs/compact.rst``); the compact floorplan check in CI
+   * - D3
+     - Letting the four released levels keep release 1.2's verdicts on a
+       byte-for-byte layout would skip the bench, mutants, coverage, lock
+       and equivalence checks that the sign-off command also runs.
+     - moderate
+     - The release gives SIGNOFF PASS with the release bars at all six
+       levels on the files of one commit, with the runs scheduled against
+       the machine's memory (about three at once).
+     - the six release verdict lines of release 1.3's record
+   * - D4
+     - The plan's core of 161.9 x 124.1 um gave a die of 20,714 um2, over
+       the goal, and four fifths of 25,834.7 um2 is 20,668 um2.
+     - minor
+     - The core is derived from the die goal on the row and site grid: 460
+       rows of 2,993 sites, 161.622 x 124.2 um, and a die of 20,695.5 um2.
+       The north edge of the released arrangement is 13.4 um too wide.
+     - sign-off goal ``die_area_um2`` on ``pbch_decoder_compact`` and
+       ``pbch_decoder_compact_a1``; the floorplan stage's log
+
+Review of the compact derivative's floorplan
+--------------------------------------------
+
+The derivative's floorplan, as the specification and the trial record
+describe it, was reviewed again with the requirements alone, and eight
+findings came back. Each row gives the answer and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - answer
+     - covered by
+   * - C1
+     - The requirements ask for 52% starting utilization, and the derivative
+       plans 66 +- 2%. No outline near 80% of the released area can meet
+       52%: even 54% needs a die of about 25,000 um2.
+     - serious
+     - Not changed. The release 1.3 plan sets the derivative's planned
+       figure by its die goal (row D1), and the README lists 65.5% against
+       the derivative's own 66 +- 2%, beside the released 52%. The departure
+       from the requirements' 52% is stated there plainly.
+     - ``check-utilization`` on every level; the failing run against 52% in
+       ``runs/floorplan_compact.rst`` and ``check-bad-inputs``
+   * - C2
+     - The pin-edge spans did not follow from the halos, the lane fill was
+       given over the whole gap, and a 260-site row was dropped although it
+       meets the 14 um setting.
+     - moderate
+     - The spans include two 0.54 um keep-outs besides the 1.458 um halos
+       (15.31 um for an 11.34 um lane, measured), the record now gives lane 3
+       at 54% of its free width, and the lane width comes from the rows that
+       tapcell kept in the trials, not from the setting alone.
+     - the floorplan check's lane-row rule (seen to fail at 11.124 um);
+       ``flow/unit_areas.py``
+   * - C3
+     - The released grid is reused with no IR figure, while each micron of
+       rail carries about 1.5 times the current.
+     - moderate
+     - Sign-off's static IR check on both compact levels judges the drop
+       per rail. The grid changes only if it fails.
+     - sign-off ``ir`` on ``pbch_decoder_compact`` and
+       ``pbch_decoder_compact_a1`` (``runs/compact.rst``)
+   * - C4
+     - The choice was made on A0's global routes alone, while A1 can only
+       rewire spare cells and its hooks sit in the denser selection and
+       lanes.
+     - moderate
+     - The respin ran unchanged on the first routed compact A0, before any
+       setting was final, and routed with 56 nets rewired, XOR empty and
+       every hook at +195 ps or more.
+     - ``runs/baseline_compact.rst``; A1 sign-off
+   * - C5
+     - The east strip was sized for rows that it cannot hold, and the
+       hottest tile marked as over the strip lies over mem c.
+     - minor
+     - mem c faces west, so its halo is not in the strip, but the strip is
+       10.5 um inside the keep-out and keeps no rows. The documents now say
+       so: the strip carries the east pins' wires, and the results and
+       register-port cells sit above and below mem c. The tile label is
+       corrected.
+     - layout picture of the derivative; port-class slack in
+       ``runs/baseline_compact.rst``
+   * - C6
+     - The released table gave about 6,880 um2 of cells where the floorplan
+       stage measures 6,653.2 um2, and the trial record called the macros
+       "taps and macros".
+     - minor
+     - Both tables now give the measured areas, with taps apart.
+     - floorplan stage log; ``check-utilization`` log
+   * - C7
+     - The released floorplan sketch showed mem a and mem c side by side.
+     - minor
+     - The sketch now shows mem c under mem a, as built.
+     - released floorplan check (``flow/check_arrangement.tcl``)
+   * - C8
+     - The trial slacks rest on typical-only SRAM views, and the record did
+       not say what the trials left unrun.
+     - minor
+     - The record marks them as estimates and lists what ran only on the
+       chosen arrangement.
+     - ``runs/floorplan_compact.rst``

@@ -449,7 +449,8 @@ Data flows west to east.
 
 ::
 
-   north  [h0 pair][h1 pair][h2 pair][h3 pair]  [mem a][mem c]
+   north  [h0 pair][h1 pair][h2 pair][h3 pair]  [mem a]
+                                                 [mem c]
    west   input, mask | combiner, load | decoder | results, regs   east
    south  [h4 pair][h5 pair][h6 pair][h7 pair]  [mem b]
 
@@ -464,7 +465,7 @@ The core is derived from the synthesized netlist by the floorplan stage.
 ============================================  ================
 item                                          value
 ============================================  ================
-standard cells, counted at their scan twins   about 6,880 um2
+standard cells, counted at their scan twins   6,653 um2
 macros (16 x 280.9, 2 x 702.2, 1 x 361.2)     6,260 um2
 taps and end caps                             about 250 um2
 utilization at first placement                52%
@@ -528,3 +529,60 @@ file). The 800 MHz grade is released and never changes: it builds from
 release 1.1's RTL, constraints and settings, and ``make signoff`` compares
 its final layouts with release 1.1's. Build the faster grade with
 ``GRADE=900`` on any make target.
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative is the 800 MHz A0 and its A1 respin in about 80% of
+the area, for a chip with less room for the block: the same RTL, netlist,
+testbench, cases, clocks, modes, port budgets, pin edges, spare-cell scheme
+and respin script. Only its floorplan and layout settings are its own
+(``flow/floorplan_compact.tcl``, ``flow/grade_compact.tcl``), and you build
+it with ``GRADE=compact``. Its levels are ``pbch_decoder_compact`` and
+``pbch_decoder_compact_a1``; the netlist before placement is the 800 MHz
+grade's, byte for byte.
+
+The core is derived from the die goal of 20,700 um2 on the row and site
+grid at the aspect ratio 1.3: 460 rows of 2,993 sites, a core of
+161.622 x 124.2 um (20,073.5 um2, 1.301:1) and a die of
+163.782 x 126.36 um (20,695.5 um2). Cells, taps and macros fill 65.5% of its
+core at first placement, against a planned 66 +- 2%; the released outline
+plans 52%, and each level's utilization check holds it to its own figure.
+
+::
+
+   north  [h0 pair][h1 pair][h2 pair][h3 pair]  [mem a]
+   west   input, mask | combiner, load | decoder [mem c] results, regs   east
+   south  [h4 pair][h5 pair][h6 pair][h7 pair]  [mem b]
+
+The released arrangement does not fit this outline: its north edge needs
+175.0 um of a 161.6 um core, and with rows of at least 14 um kept in every
+channel even the narrowest lanes leave it 0.62 um too wide
+(``runs/floorplan_compact.rst``). The pairs keep the released rows, flush
+with the north and south edges, with lane channels of 11.34 um between the
+halos (15.3 um between the pin edges, against 19.1 um released), sized from
+the 145 um2 of lane logic that each hypothesis has. mem a and mem b hold the
+north-east and south-east corners, facing west across an 11.2 um memory
+channel whose rows beside the bank rows are too short to keep; their pins
+still meet rows where they reach the middle band. mem c stands between them,
+set back 11 um from the east edge and facing west into the decoder, so that
+the east pins span the whole 39.1 um between mem a and mem b. The strip east
+of mem c is too narrow to keep rows and carries the pins' wires, and the
+results and register-port cells sit in the rows above and below mem c.
+
+==================================  ======================================
+item                                compact derivative
+==================================  ======================================
+sign-off levels, A0 and A1          ``pbch_decoder_compact``,
+                                    ``pbch_decoder_compact_a1``
+``clk`` period at SS                1.25 ns, as the 800 MHz grade
+die and core                        163.782 x 126.36 um; 161.622 x 124.2 um
+utilization at first placement      65.5% (planned 66 +- 2%)
+west pins (LLR stream, ``clk``,     35.2 to 91.1 um from the south edge of
+resets, scan inputs)                the die, on M4
+east pins (results, register port,  43.6 to 82.7 um, on M4
+``reg_clk``, scan outputs)
+design description                  ``design.json``
+layout settings                     ``flow/config.tcl``, then
+                                    ``flow/grade_compact.tcl``
+==================================  ======================================
