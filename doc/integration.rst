@@ -226,7 +226,7 @@ What the next level must allow for
   their drops add. Fed over all of its M9 straps, the 800 MHz block drops
   0.94% on VDD and 0.82% on VSS at its workload power of 39.35 mW (typical
   corner, with the specification's estimate for each macro), so the level
-  above has 1.06% and 1.18% left. The 900 MHz block drops 1.04% / 0.92%TEXT.
+  above has 1.06% and 1.18% left. The 900 MHz block drops 1.04% / 0.92%.
 * The block's clock latency is the one in the table above for its grade.
   Balance the top's tree to it, and read hold from the fast model of the
   grade that you place.

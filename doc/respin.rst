@@ -456,3 +456,64 @@ pessimism given back and 54.0 ps of setup, the data are required at
 1,319.0 ps. The figures come from ``flow/timing_classes.tcl`` and a path
 report on the A1 sign-off parasitics of run 26, which the release rebuilt
 byte for byte.
+
+The compact derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The same script makes the derivative's A1 from its A0, with
+``GRADE=compact``. It ran unchanged on the first routed compact A0 (run 31 of
+``runs/runs.rst``) before any setting of A0 was final, and the derivative
+holds the clear-strobe drivers at NOR2x2 and their shared term at INVx3
+through every repair, as the 900 MHz grade does. The synthesis is the
+800 MHz grade's, so the capture gates of bits 24 to 27 are the and-or cells
+of that grade.
+
+At 66% utilization the spare clusters next to the register block are fewer
+and farther apart. The script took 1 cell for the tie rule and 29 for the
+sticky flags from 123 clusters, with the gates of flag 3 in a cluster
+27.8 um from its flop (19.5 um for flag 1; the 800 MHz A1 used clusters
+within 12 um). The router rewired 56 nets, and the frozen check found no
+cell added, removed, resized or moved and the other 49,443 nets equal to
+A0's. The XOR against A0 is empty on all 20 layers that it compares, the base
+layers and M1.
+
+With A1's sign-off parasitics at SS, the hooks read as follows:
+
+========================================  =========================  =====  ==================
+hook net                                  driver in A1               loads  setup slack
+========================================  =========================  =====  ==================
+``u_regs/sticky_clear_strobe[3:0]``       NOR2x2 R, held from A0     1      +195.5 to +249.2 ps
+set pulses of ``u_combiner/evt_clip[c]``  A0's SDFHx1 R flip-flop    3      +586.9 to +592.5 ps
+``u_decoder/u_select/tie_agree_first``    spare INVx1 R              13     constant
+read terms and read data of bits 24-27    spare NOR2x1 and AO22x1 R  1-2    +516.9 ps or more
+========================================  =========================  =====  ==================
+
+A1's worst path is A0's own, from ``u_decoder/unit_second[57]`` into the
+flip-flop stages of slot 7, +69.0 ps as in A0. The worst path through a hook
+runs from the STATUS write decode through the strobe of context 3 into its
+flag, +195.5 ps:
+
+======  ==========================================================  =====  =======
+stage   cells (A0 unless named spare)                               delay  arrival
+                                                                    (ps)   (ps)
+======  ==========================================================  =====  =======
+1       ``u_regs/access_addr[10]``, SDFHx1 R, QN                    106.8  438.8
+2-6     address decode: AND4x1, AND2x2, AND5x1 L, INVx1, OR3x1 R    335.2  774.0
+7-10    STATUS write decode: AND4x1, OA21x2, OA211x2, INVx1 L       113.8  887.8
+11-13   OR2x2, INVx1, AND3x1 R                                      97.9   985.7
+14      repair buffer, BUFx2 R, 17 loads                            60.9   1046.7
+15      shared term ``_71407_``, INVx3 SL                           46.3   1092.9
+16      strobe 3 driver ``_71411_``, NOR2x2 R, 7.5 fF of wire       109.2  1202.2
+17      ``spare_43_nor``, NOR2x1 R, flag kept unless cleared        30.4   1232.5
+18      ``spare_43_mux``, AO22x1 R, next state                      54.6   1287.1
+19      wire to ``spare_44_flop_b`` D, SDFHx1 R                     0.6    1287.8
+======  ==========================================================  =====  =======
+
+The launch clock arrives at 332.0 ps. The capture clock reaches the flag at
+1,533.8 ps, and after 40 ps of uncertainty, 30.9 ps of common-path
+pessimism given back and 41.4 ps of setup, the data are required at
+1,483.3 ps. The strobe driver's stage is the longest of the hook, because
+its new wire runs 27.8 um to the cluster, and it still leaves 195 ps.
+Hold on every hook is +23.0 ps or more at FF, the set pulses being the
+closest. The figures come from ``flow/timing_classes.tcl`` and a path report
+on the A1 sign-off parasitics of run 31 (``runs/baseline_compact.rst``).
