@@ -5,7 +5,9 @@ The block is hardened flat as one hard macro, ``pbch_decoder``, on ASAP7, in
 two speed grades: 800 MHz (released in 1.1 and unchanged since) and 900 MHz.
 Both grades have the same die, pins, floorplan and function. Its die is 182.952 by 141.210 um with a core of 180.792 by 139.050 um, and it
 holds 16 register file banks along the north and south edges and three decoder
-SRAMs in the east. This note tells you what the layout flow hands over, how
+SRAMs in the east. A compact derivative of the 800 MHz grade puts the same
+block in a die of 20,695.5 um2 (see the section on it below). This note tells
+you what the layout flow hands over, how
 the clock tree and routing are built, and what the next level must allow for.
 
 Building the views
@@ -18,7 +20,9 @@ You build the layout and the views from a clean checkout with::
 ``make layout`` runs every stage from synthesis to the merged GDS, each stage
 only when the content of its inputs has changed. Add ``GRADE=900`` to any
 target for the 900 MHz grade, whose files lie under ``build/flow_900/``
-and ``build/a1_900/`` in place of ``build/flow/`` and ``build/a1/``. On eight threads the stages
+and ``build/a1_900/`` in place of ``build/flow/`` and ``build/a1/``, or
+``GRADE=compact`` for the compact derivative (``build/flow_compact/`` and
+``build/a1_compact/``). On eight threads the stages
 after synthesis take about five minutes together. Tool versions and the tool
 behind each step are listed in ``tools/README.rst``.
 
@@ -219,6 +223,58 @@ that run's folder::
 
    make layout ECO_PARASITICS=build/signoff/NAME/parasitics
 
+The compact derivative
+----------------------
+
+The compact derivative (``GRADE=compact``, levels ``pbch_decoder_compact``
+and ``pbch_decoder_compact_a1``) is the 800 MHz block in a smaller outline,
+with the same netlist, pins, function, clocks and port budgets. Its files lie
+under ``build/flow_compact/`` and ``build/a1_compact/``, and its views are
+made the same way.
+
+Its die is 163.782 by 126.360 um (20,695.5 um2) with a core of 161.622 by
+124.200 um. The pairs of register file banks stand along the north and south
+edges as in the released layout, with narrower lanes, and the decoder SRAMs
+are in the east: mem a in the north-east corner, mem b in the south-east
+corner and mem c between them, set back 11 um from the east edge. The pins
+keep their sides and layers. The west pins lie between 35.2 and 91.1 um from
+the die's south edge, and the east pins between 43.6 and 82.7 um, where the
+released layout had a 16 um gap for them. The supply grid is the released
+one, with its M9 straps at the same pitch, cut to the smaller die.
+
+Its clock tree is built the same way. From sign-off, the mean arrival at the
+registers is:
+
+=========  =======  =========  =======
+clock      slow     typical    fast
+=========  =======  =========  =======
+clk        319 ps   231 ps     183 ps
+reg_clk    166 ps   116 ps     89 ps
+=========  =======  =========  =======
+
+Skew between registers on a path is 35.7 ps, the largest clock pin slew at
+typical is 38.4 ps, and the registers at the ports lie within 19.8 ps of
+their clock's mean arrival. The own clock-tree check gives these arrivals,
+with the decoder SRAMs leading their trunk by 129.2 to 143.1 ps at the slow
+corner and 67.0 to 78.5 ps at the fast one:
+
+========  ======  =================  =================
+trunk     corner  flip-flops         macro clock pins
+========  ======  =================  =================
+combiner  slow    350.1 to 363.1 ps  266.2 to 295.3 ps
+combiner  fast    194.2 to 205.9 ps  151.4 to 176.8 ps
+decoder   slow    348.9 to 365.2 ps  211.5 to 225.3 ps
+decoder   fast    192.4 to 206.6 ps  120.4 to 132.0 ps
+========  ======  =================  =================
+
+The worst slacks at sign-off, over both modes, are +69.9 ps of setup at the
+slow corner on A0 (+69.9 ps on A1) and +13.7 ps of hold at the fast corner
+on both. The rewired flag paths of A1 keep 195 ps of setup slack or more. Fed
+over all of its M9 straps at its workload power of 39.34 mW, the derivative
+drops 0.69% on VDD and 0.66% on VSS, so the level above has 1.31% and 1.34%
+of the 2% left. The figures are from the sign-off runs of run 31
+(``runs/compact.rst``), whose layout the release rebuilt byte for byte.
+
 What the next level must allow for
 ----------------------------------
 
@@ -251,8 +307,9 @@ Revisions
 A1 is a metal-only respin of A0 (``doc/respin.rst``). Both revisions ship
 and have the same die, pins, abstract and placement. Their timing models
 differ only on the paths of the rewired nets. ``make handoff`` puts both
-grades' databases, DEF and GDS files and view sets in
+levels' databases, DEF and GDS files and view sets in
 ``build/handoff/800mhz/a0``, ``build/handoff/800mhz/a1``,
-``build/handoff/900mhz/a0`` and ``build/handoff/900mhz/a1``, with each A1's
+``build/handoff/900mhz/a0``, ``build/handoff/900mhz/a1``,
+``build/handoff/compact/a0`` and ``build/handoff/compact/a1``, with each A1's
 spare-cell map and its XOR against its A0, and one list of checksums. Each
-grade's Liberty views are timed at that grade's clock.
+level's Liberty views are timed at that level's clock.

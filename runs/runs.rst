@@ -39,6 +39,10 @@ run    change                               reached     setup WNS   TNS     hold
 25     test pins free on routes, spares     sign-off    +73.3 ps    0       +12.7 ps    0         0       13,855
 26     hook drivers held at A1 sizes        sign-off    +50.4 ps    0       +12.5 ps    0         0       13,892
 27     release 1.2, clean clone of 3ddedfe  release     +50.4 ps    0       +12.5 ps    0         0       13,892
+28     compact, lanes arrangement           global      +67.8 ps    0       +15.0 ps    0         n/a     13,871
+29     compact, east_span arrangement       global      +70.0 ps    0       +15.0 ps    0         n/a     13,911
+30     compact, middle_pairs arrangement    global      +43.0 ps    0       +15.0 ps    0         n/a     13,895
+31     compact, east_span, first routed     sign-off    +69.9 ps    0       +13.7 ps    0         0       13,770
 =====  ===================================  ==========  ==========  ======  ==========  ========  ======  ==========
 
 Runs 1 to 5 are recorded in ``route_macro_pins.rst``, runs 5, 7 and 8 in
@@ -95,3 +99,11 @@ for byte. Run 27 is release 1.2 (``release_1_2.rst``):
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` rebuilt run 26 and its A1,
 rebuilt the 800 MHz levels, which equalled release 1.1 byte for byte, and
 signed off all four levels. Its row gives the 900 MHz A0's figures.
+
+Runs 28 to 30 are the compact derivative's floorplan trials
+(``floorplan_compact.rst``), built with ``GRADE=compact`` from the 800 MHz
+netlist and carried to global route by ``make trial-route``. Their slacks are
+the flow's on global routes after the repair there, and their area is the
+flow's design area, taps included. Run 31 is the chosen arrangement carried
+to GDS, with its A1 (``baseline_compact.rst`` and ``compact.rst``), judged by
+whole sign-off runs of A0 and A1.
