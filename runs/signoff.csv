@@ -63,3 +63,35 @@ pbch_decoder_a1,setup_slack_ns,0.124583
 pbch_decoder_a1,synth_cells,39537
 pbch_decoder_a1,timed_endpoints,42645
 pbch_decoder_a1,wire_length_um,379858
+pbch_decoder_compact,bench_decode_cycles,5730
+pbch_decoder_compact,bench_idle_end_ns,21065
+pbch_decoder_compact,bench_idle_start_ns,1066
+pbch_decoder_compact,cell_area_um2,7509.92
+pbch_decoder_compact,core_area_um2,20073.5
+pbch_decoder_compact,die_area_um2,20695.5
+pbch_decoder_compact,excepted_endpoints,152
+pbch_decoder_compact,exceptions,14
+pbch_decoder_compact,hold_slack_ns,0.013748
+pbch_decoder_compact,max_delays_ns,1.25
+pbch_decoder_compact,period_ns,1.25
+pbch_decoder_compact,power_mw,39.3437
+pbch_decoder_compact,setup_slack_ns,0.069931
+pbch_decoder_compact,synth_cells,39471
+pbch_decoder_compact,timed_endpoints,42665
+pbch_decoder_compact,wire_length_um,384842
+pbch_decoder_compact_a1,bench_decode_cycles,5730
+pbch_decoder_compact_a1,bench_idle_end_ns,21065
+pbch_decoder_compact_a1,bench_idle_start_ns,1066
+pbch_decoder_compact_a1,cell_area_um2,7509.92
+pbch_decoder_compact_a1,core_area_um2,20073.5
+pbch_decoder_compact_a1,die_area_um2,20695.5
+pbch_decoder_compact_a1,excepted_endpoints,152
+pbch_decoder_compact_a1,exceptions,14
+pbch_decoder_compact_a1,hold_slack_ns,0.013748
+pbch_decoder_compact_a1,max_delays_ns,1.25
+pbch_decoder_compact_a1,period_ns,1.25
+pbch_decoder_compact_a1,power_mw,39.3427
+pbch_decoder_compact_a1,setup_slack_ns,0.069851
+pbch_decoder_compact_a1,synth_cells,39537
+pbch_decoder_compact_a1,timed_endpoints,42673
+pbch_decoder_compact_a1,wire_length_um,385726
