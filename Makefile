@@ -60,6 +60,17 @@ GDS := $(BUILD)/final/$(DESIGN).gds
 VIEWS := $(BUILD)/views/$(DESIGN).lef
 LAYOUT_ENV := FLOW_DIR=$(BUILD) NETLIST=$(NETLIST) $(GRADE_ENV)
 
+# Measurement
+# With MEASURE_TABLE set (make signoff sets it), every synthesis, layout, equivalence, GDS,
+# sign-off and check step runs under flow/measure.py, which appends its wall time and peak
+# memory to that table. Unset, the steps run bare. A step is named by its output folder
+# under build/.
+MEASURE_TABLE ?=
+measure_step = $(if $(MEASURE_TABLE),python3 $(abspath flow/measure.py) --table $(abspath $(MEASURE_TABLE)) --stage $(1) --)
+measure_here = $(call measure_step,$(patsubst build/%,%,$(if $(filter .,$(@D)),$(BUILD)/$@,$(@D))))
+# $(call measure_named,NAME) names a step by its folder and NAME, where a folder holds several.
+measure_named = $(call measure_step,$(patsubst build/%,%,$(@D))/$(1))
+
 include tools/tools.mk
 include verify.mk
 include checks/checks.mk
@@ -186,7 +197,7 @@ $(FINAL): $(BUILD)/final/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/finish.tcl 2>&1 | tee $(@D)/log.txt
 
 $(GDS): $(FINAL) flow/merge_gds.py
-	klayout -zz -rd def_file=$(BUILD)/final/$(DESIGN).def -rd gds_file=$@ -r flow/merge_gds.py 2>&1 | tee $(BUILD)/final/gds_log.txt
+	$(call measure_named,gds) klayout -zz -rd def_file=$(BUILD)/final/$(DESIGN).def -rd gds_file=$@ -r flow/merge_gds.py 2>&1 | tee $(BUILD)/final/gds_log.txt
 
 # Hand-off views
 $(BUILD)/views/inputs.sha: $(GDS) FORCE

@@ -5,7 +5,7 @@ SIGNOFF_A1_CONFIG := signoff/$(LEVEL)_a1.toml
 SIGNOFF_OUT := build/signoff
 GRADE_SUFFIX := $(if $(filter 800,$(GRADE)),,_$(GRADE))
 
-.PHONY: model-test cases bench function early ci signoff signoff-grade release release-grade release-compare release-compare-grade
+.PHONY: model-test cases bench function early ci signoff layout-grade release
 
 # Check the model against its own references
 model-test:
@@ -31,40 +31,106 @@ early: ci-flow
 
 # Everything CI runs on a landing
 # The function does not depend on the level, so only the early layout runs for the others.
-ci: model-test function early
-	$(MAKE) --no-print-directory early GRADE=900
-	$(MAKE) --no-print-directory early GRADE=compact
+# The function run and the three early flows run side by side at pinned thread counts whose
+# sum is the machine's 15 cores (runs/ci_time.rst), each with its own log, which is printed
+# whole when its part fails.
+CI_FUNCTION_THREADS ?= 3
+CI_EARLY_THREADS ?= 4
+CI_PARTS := function early-800 early-900 early-compact
+.PHONY: $(addprefix ci-,$(CI_PARTS))
+ci: model-test
+	$(MAKE) --no-print-directory -k -j 4 $(addprefix ci-,$(CI_PARTS))
+
+ci-function:
+	mkdir -p build
+	$(MAKE) --no-print-directory function THREADS=$(CI_FUNCTION_THREADS) > build/ci_function.log 2>&1 \
+	  || { cat build/ci_function.log; echo "ci: function failed"; exit 1; }
+	@grep -h '^SIGNOFF' build/ci_function.log; echo "ci: function passed"
+
+ci-early-%:
+	mkdir -p build
+	$(MAKE) --no-print-directory early GRADE=$* THREADS=$(CI_EARLY_THREADS) > build/ci_early_$*.log 2>&1 \
+	  || { cat build/ci_early_$*.log; echo "ci: early $* failed"; exit 1; }
+	@grep -h '^SIGNOFF' build/ci_early_$*.log; echo "ci: early $* passed"
 
 # Levels
-# Both speed grades and the compact derivative build and sign off side by side, each in its
-# own folders, while release 1.2's source rebuilds beside them for the comparison of the four
-# released levels. Each grade runs its two sign-off runs one after the other, so at most three
-# run at once.
+# make signoff runs in phases whose memory peaks do not overlap, each sized from the stage table
+# in runs/signoff_schedule.rst: the layouts and A1 of the three grades side by side, with the
+# netlist and checksum comparisons; then the six sign-off runs, SIGNOFF_RUNS at a time with
+# SIGNOFF_THREADS threads each; then the own checks of the three grades side by side; then the
+# hand-off. Every step appends its wall time and peak memory to build/measure/steps.tsv, and the
+# whole run's memory over time goes to build/measure/machine.trace.
 GRADES := 800 900 compact
-RELEASED_GRADES := 800 900
+LEVELS := $(DESIGN) $(DESIGN)_a1 $(DESIGN)_900 $(DESIGN)_900_a1 $(DESIGN)_compact $(DESIGN)_compact_a1
+
+# Concurrency, from the measured peaks against the machine's 48 GiB (runs/signoff_schedule.rst)
+SIGNOFF_RUNS ?= 3
+SIGNOFF_THREADS ?= 5
+LAYOUT_THREADS ?= 5
+CHECK_GRADE_THREADS ?= 4
+MEASURE_DIR := build/measure
 
 # Every stage of one grade from the sources to GDS and the views, the A1 respin with its XOR,
-# equivalence of the reordered chains with the RTL, sign-off of both revisions and the own checks.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff-grade: layout views a1 a1-views
+# and equivalence of the reordered chains with the RTL
+layout-grade: layout views a1 a1-views
 	$(MAKE) equiv EQUIV_STAGE=order
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(LEVEL) -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run $(SIGNOFF_A1_CONFIG) --out $(SIGNOFF_OUT)/$(LEVEL)_a1 -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) checks
 
 # Each grade's log goes to its own file, since the grades run at once.
-signoff-grade-%:
+layout-grade-%:
 	mkdir -p build
-	$(MAKE) -j 1 --no-print-directory signoff-grade GRADE=$* 2>&1 | tee build/signoff_grade_$*.log > /dev/null
-	@tail -n 3 build/signoff_grade_$*.log
+	$(MAKE) -j 1 --no-print-directory layout-grade GRADE=$* THREADS=$(LAYOUT_THREADS) 2>&1 | tee build/layout_grade_$*.log > /dev/null
+	@tail -n 3 build/layout_grade_$*.log
 
-# All six levels, the derivative's netlist against the 800 MHz grade's, the released levels'
-# layouts against release 1.2's, and the hand-off folder
+# One sign-off run of one level, named by its configuration. SIGNOFF_FLAGS=--record renews the
+# level's row of runs/signoff.csv, and --release applies the release bars, whose record check
+# compares the run's figures with that row.
+signoff-level-%:
+	mkdir -p build
+	$(call measure_step,signoff/$*) signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  > build/signoff_$*.log 2>&1; status=$$?; grep '^SIGNOFF' build/signoff_$*.log; exit $$status
+
+# The own checks of one grade, at its clock and against its settings
+checks-grade-%:
+	mkdir -p build
+	$(call measure_step,checks/$*) $(MAKE) --no-print-directory checks GRADE=$* CHECK_THREADS=$(CHECK_GRADE_THREADS) \
+	  > build/checks_grade_$*.log 2>&1; status=$$?; tail -n 1 build/checks_grade_$*.log; exit $$status
+
+# All six levels, the derivative's netlist against the 800 MHz grade's, every level's layouts
+# against release 1.3's checksums, the own checks and the hand-off folder. A phase that fails
+# stops the run once its own steps have ended.
 signoff:
-	$(MAKE) --no-print-directory -j 4 $(addprefix signoff-grade-,$(GRADES)) release-1-2-reference
+	rm -rf $(MEASURE_DIR)
+	mkdir -p $(MEASURE_DIR)
+	python3 flow/measure.py --table $(MEASURE_DIR)/run.tsv --stage signoff --trace $(MEASURE_DIR)/machine.trace -- \
+	  $(MAKE) --no-print-directory signoff-phases MEASURE_TABLE=$(MEASURE_DIR)/steps.tsv
+	@column -t -s "$$(printf '\t')" $(MEASURE_DIR)/run.tsv
+
+.PHONY: signoff-phases signoff-runs signoff-verdicts layout-levels checks-grades
+signoff-phases:
+	$(MAKE) --no-print-directory layout-levels
+	$(MAKE) --no-print-directory signoff-runs
+	$(MAKE) --no-print-directory checks-grades
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory signoff-verdicts
+
+# Phase 1: layouts, A1 and the comparisons that read them
+layout-levels:
+	$(MAKE) --no-print-directory -k -j 3 $(addprefix layout-grade-,$(GRADES))
 	$(MAKE) --no-print-directory compact-netlist-compare
 	$(MAKE) --no-print-directory release-compare
-	$(MAKE) --no-print-directory handoff
+
+# Phase 2: the six sign-off runs; every one runs even when another fails
+signoff-runs:
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_RUNS) $(addprefix signoff-level-,$(LEVELS))
+
+# Phase 3: the own checks of the three grades
+checks-grades:
+	$(MAKE) --no-print-directory -k -j 3 $(addprefix checks-grade-,$(GRADES))
+
+# The verdict line of every sign-off run and the own checks' count of every grade
+signoff-verdicts:
+	@for level in $(LEVELS); do grep -h '^SIGNOFF' build/signoff_$$level.log || echo "SIGNOFF MISSING $$level"; done
+	@for grade in $(GRADES); do echo "checks $$grade: $$(tail -n 1 build/checks_grade_$$grade.log)"; done
 
 # The derivative's netlist before placement is the 800 MHz grade's, byte for byte
 .PHONY: compact-netlist-compare
@@ -74,48 +140,67 @@ compact-netlist-compare:
 	cmp build/flow/synth/$(DESIGN).v build/flow_compact/synth/$(DESIGN).v
 	@echo "compact-netlist-compare: the derivative's netlist equals the 800 MHz grade's"
 
-# Release 1.2
-# Its final DEF files are compared byte for byte and its GDS files by XOR on every layer (their
-# headers carry dates). The reference layouts are rebuilt from the release commit in a work tree
-# of their own, and the DEF files are also held against the checksums of the release's clean clone.
-RELEASE_1_2_COMMIT := c56859728d13f565ff5b1fba54ec997fe2218c7d
-RELEASE_1_2 := build/release_1_2
-RELEASE_1_2_SUMS := runs/release_1_2.sha256
+# Release 1.3
+# Every level's final DEF and GDS are held against the checksums of release 1.3's layouts
+# (runs/release_1_3.sha256, written by make layout-sums). Both writers are byte-stable
+# (runs/signoff_schedule.rst), so a checksum that differs means a changed layout: release 1.3
+# is then rebuilt from its commit in a work tree of its own, in this phase, its GDS files are
+# compared with the grade's new ones by XOR on every layer to show which layers changed, and
+# the comparison fails.
+RELEASE_1_3_COMMIT := e86f0f9
+RELEASE_1_3 := build/release_1_3
+RELEASE_SUMS := runs/release_1_3.sha256
 
-.PHONY: release-1-2-reference
-release-1-2-reference: $(RELEASE_1_2)/done
+# One grade's final layouts, named grade/revision/file in the checksum list
+LAYOUT_SUM_FILES = $(BUILD)/final/$(DESIGN).def $(GDS) $(A1_DIR)/final/$(DESIGN).def $(A1_GDS)
+layout_sum_names = sed -e 's| $(BUILD)/final/| $(GRADE)/a0/|; s| $(A1_DIR)/final/| $(GRADE)/a1/|'
+layout_sum_paths = sed -e 's| $(GRADE)/a0/| $(BUILD)/final/|; s| $(GRADE)/a1/| $(A1_DIR)/final/|'
 
-$(RELEASE_1_2)/done:
-	rm -rf $(RELEASE_1_2)
+.PHONY: layout-sums layout-sums-grade release-compare release-compare-grade release-xor-grade release-1-3-reference
+layout-sums-grade:
+	@sha256sum $(LAYOUT_SUM_FILES) | $(layout_sum_names)
+
+# Writes the checksums of the finished layouts in build/ to LAYOUT_SUMS (runs/release_1_3.sha256
+# unless told), and builds nothing: a missing file stops it.
+LAYOUT_SUMS ?= $(RELEASE_SUMS)
+layout-sums:
+	echo "# SHA-256 of every level's final DEF and GDS, written by make layout-sums" > $(LAYOUT_SUMS).new
+	for grade in $(GRADES); do $(MAKE) --no-print-directory -s layout-sums-grade GRADE=$$grade || exit 1; done >> $(LAYOUT_SUMS).new
+	mv $(LAYOUT_SUMS).new $(LAYOUT_SUMS)
+
+release-compare-grade:
+	mkdir -p build/release_compare
+	grep ' $(GRADE)/' $(RELEASE_SUMS) | $(layout_sum_paths) | sha256sum --check --strict > build/release_compare/$(GRADE).txt 2>&1; \
+	status=$$?; cat build/release_compare/$(GRADE).txt; \
+	if [ $$status -ne 0 ]; then $(MAKE) --no-print-directory release-xor-grade; fi; \
+	exit $$status
+
+release-1-3-reference: $(RELEASE_1_3)/done
+
+$(RELEASE_1_3)/done:
+	rm -rf $(RELEASE_1_3)
 	git worktree prune
-	git worktree add --detach $(RELEASE_1_2) $(RELEASE_1_2_COMMIT)
-	for grade in $(RELEASED_GRADES); do \
-	  $(MAKE) -j 1 -C $(RELEASE_1_2) --no-print-directory layout a1-gds GRADE=$$grade THREADS=$(THREADS) || exit 1; \
-	done 2>&1 | tee build/release_1_2.log > /dev/null
+	git worktree add --detach $(RELEASE_1_3) $(RELEASE_1_3_COMMIT)
+	for grade in $(GRADES); do \
+	  $(MAKE) -j 1 -C $(RELEASE_1_3) --no-print-directory layout a1-gds GRADE=$$grade THREADS=$(THREADS) || exit 1; \
+	done 2>&1 | tee build/release_1_3.log > /dev/null
 	touch $@
 
-# A released level's final layouts against the rebuilt release and its recorded checksums
-release-compare-grade: $(RELEASE_1_2)/done
-	$(MAKE) --no-print-directory layout a1-gds
-	cmp $(BUILD)/final/$(DESIGN).def $(RELEASE_1_2)/$(BUILD)/final/$(DESIGN).def
-	cmp $(A1_DIR)/final/$(DESIGN).def $(RELEASE_1_2)/$(A1_DIR)/final/$(DESIGN).def
-	grep ' $(GRADE)/' $(RELEASE_1_2_SUMS) | sed -e 's# $(GRADE)/a0/# $(BUILD)/final/#; s# $(GRADE)/a1/# $(A1_DIR)/final/#' | sha256sum --check --strict
-	mkdir -p build/release_compare
-	THREADS=$(THREADS) klayout -b -rd scope=all -rd first=$(RELEASE_1_2)/$(BUILD)/final/$(DESIGN).gds \
-	  -rd second=$(BUILD)/final/$(DESIGN).gds -rd result=build/release_compare/$(GRADE)_a0_xor.csv \
+release-xor-grade: $(RELEASE_1_3)/done
+	THREADS=$(THREADS) klayout -b -rd scope=all -rd first=$(RELEASE_1_3)/$(GDS) \
+	  -rd second=$(GDS) -rd result=build/release_compare/$(GRADE)_a0_xor.csv \
 	  -r eco/xor_layers.py 2>&1 | tee build/release_compare/$(GRADE)_a0_xor.log
-	THREADS=$(THREADS) klayout -b -rd scope=all -rd first=$(RELEASE_1_2)/$(A1_DIR)/final/$(DESIGN).gds \
-	  -rd second=$(A1_DIR)/final/$(DESIGN).gds -rd result=build/release_compare/$(GRADE)_a1_xor.csv \
+	THREADS=$(THREADS) klayout -b -rd scope=all -rd first=$(RELEASE_1_3)/$(A1_GDS) \
+	  -rd second=$(A1_GDS) -rd result=build/release_compare/$(GRADE)_a1_xor.csv \
 	  -r eco/xor_layers.py 2>&1 | tee build/release_compare/$(GRADE)_a1_xor.log
-	@echo "release-compare: the $(GRADE) MHz A0 and A1 equal release 1.2 (DEF byte for byte, GDS XOR empty on every layer)"
 
 release-compare:
-	for grade in $(RELEASED_GRADES); do $(MAKE) --no-print-directory release-compare-grade GRADE=$$grade || exit 1; done
+	@failed=0; for grade in $(GRADES); do $(MAKE) --no-print-directory release-compare-grade GRADE=$$grade || failed=1; done; \
+	if [ $$failed -eq 0 ]; then echo "release-compare: every level's final DEF and GDS equal release 1.3's checksums"; fi; \
+	exit $$failed
 
-# Release bars on both revisions of one level, then on every level, after make signoff
-release-grade:
-	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release_$(LEVEL) -j $(THREADS)
-	signoff run $(SIGNOFF_A1_CONFIG) --release --out $(SIGNOFF_OUT)/release_$(LEVEL)_a1 -j $(THREADS)
-
+# Release bars on the six levels, on the layouts that make signoff built, SIGNOFF_RUNS at a time;
+# make signoff SIGNOFF_FLAGS=--release gives the same verdicts in one pass from the sources.
 release:
-	for grade in $(GRADES); do $(MAKE) --no-print-directory release-grade GRADE=$$grade || exit 1; done
+	$(MAKE) --no-print-directory signoff-runs SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory signoff-verdicts

@@ -57,7 +57,7 @@ checks:
 	@passed=0; failed=0; \
 	for check in $(CHECK_NAMES); do \
 	  echo "checks: $$check"; \
-	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-$$check; then passed=$$((passed + 1)); \
+	  if $(call measure_step,$(patsubst build/%,%,$(CHECKS_DIR))/$$check) $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-$$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "checks: $$check failed"; fi; \
 	done; \
 	echo "checks: $$passed passed, $$failed failed"; \

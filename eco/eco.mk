@@ -76,12 +76,12 @@ $(A1_FINAL): $(A1_DIR)/final/inputs.sha
 	  --changes $(A1_DIR)/edit/changes.json --frozen $(A1_DIR)/frozen.toml 2>&1 | tee -a $(@D)/log.txt
 
 $(A1_GDS): $(A1_FINAL) flow/merge_gds.py
-	klayout -zz -rd def_file=$(A1_DIR)/final/$(DESIGN).def -rd gds_file=$@ -r flow/merge_gds.py 2>&1 | tee $(A1_DIR)/final/gds_log.txt
+	$(call measure_named,gds) klayout -zz -rd def_file=$(A1_DIR)/final/$(DESIGN).def -rd gds_file=$@ -r flow/merge_gds.py 2>&1 | tee $(A1_DIR)/final/gds_log.txt
 
 # XOR of the base layers and M1 against A0
 # The result is kept as .new when layers differ, and make stops.
 $(A1_XOR): $(A1_GDS) $(A0_DIR)/$(DESIGN).gds eco/xor_layers.py
-	THREADS=$(THREADS) klayout -b -rd first=$(A0_DIR)/$(DESIGN).gds -rd second=$(A1_GDS) -rd result=$@.new \
+	THREADS=$(THREADS) $(call measure_named,xor) klayout -b -rd first=$(A0_DIR)/$(DESIGN).gds -rd second=$(A1_GDS) -rd result=$@.new \
 	  -r eco/xor_layers.py 2>&1 | tee $(A1_DIR)/xor_log.txt
 	mv $@.new $@
 

@@ -1,27 +1,5 @@
 #!/usr/bin/env python3
-"""Run one build step and measure its wall time and peak memory.
-
-    measure.py --table FILE --stage NAME [--trace FILE] [--interval S] -- COMMAND [ARG ...]
-
-COMMAND runs as a child. Every interval (1 s unless told) the script reads /proc
-and sums the memory of the child and all its descendants: the proportional set
-size (Pss, from smaps_rollup, which shares a page among the processes that map
-it) and the resident set size (RSS, which counts a shared page once for every
-process). It also reads the machine's used memory (MemTotal less MemAvailable).
-When COMMAND ends, one tab-separated row is appended to FILE under a lock, so
-that steps running side by side can share one table:
-
-    stage  start  wall_s  exit  peak_pss_gib  peak_rss_gib  machine_at_peak_gib
-    machine_peak_gib  samples  at_peak
-
-at_peak names the three largest processes at the moment of the tree's peak Pss,
-each as command name, Pss in GiB and working folder (the last three parts of
-the path), so that a sign-off run's row shows which of its checks peaked.
---trace writes one line a sample (seconds since start, tree Pss, machine used).
-
-The exit status is COMMAND's, or 125 when it can't be started. Only Linux's
-/proc is read; nothing is installed.
-"""
+"""Step time and memory"""
 
 import argparse
 import datetime
@@ -117,7 +95,7 @@ def append_row(path, row):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Run one build step and table its wall time and peak memory.")
     parser.add_argument("--table", required=True)
     parser.add_argument("--stage", required=True)
     parser.add_argument("--trace")
