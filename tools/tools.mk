@@ -2,10 +2,11 @@
 
 # Synthesis reads the RTL and the functional constraints and writes the netlist and its reports.
 # Its words are the output folder, the thread count, the constraint file and the sources.
-SYNTHESIS = gatesyn tools/synth.tcl
+SYNTHESIS = $(measure_here) gatesyn tools/synth.tcl
 
 # Layout runs one stage script of flow/ and exits.
-LAYOUT = laypnr -threads $(THREADS) -exit
+# Both run under the step measurement of the Makefile when it is on.
+LAYOUT = $(measure_here) laypnr -threads $(THREADS) -exit
 
 # Files whose change reruns the stages that use each tool
 SYNTHESIS_FILES = tools/tools.mk tools/synth.tcl
@@ -53,4 +54,4 @@ equiv: $(BUILD)/$(EQUIV_STAGE)/$(DESIGN).odb
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: 1200" \
 	  "report_json: 'report.json'" > $(EQUIV_DIR)/job.yaml
-	cd "$$(cd $(EQUIV_DIR) && pwd -P)" && eqcheck --config job.yaml 2>&1 | tee log.txt | grep -E 'Verdict|Found'
+	cd "$$(cd $(EQUIV_DIR) && pwd -P)" && $(call measure_step,$(patsubst build/%,%,$(EQUIV_DIR))) eqcheck --config job.yaml 2>&1 | tee log.txt | grep -E 'Verdict|Found'
