@@ -58,7 +58,8 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Macro keep-outs
-# Rows stop this far from every macro edge, and pieces under 14 um are dropped because they get no tap.
+# Rows stop this far from every macro edge. Tapcell drops a row piece whose length in whole
+# sites, less two sites, is under row_min_width, so the shortest piece kept is 262 sites (14.148 um).
 set macro_keepout_x 0.540
 set macro_keepout_y 0.540
 set row_min_width 14.0
