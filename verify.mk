@@ -63,8 +63,14 @@ ci-early-%:
 GRADES := 800 900 compact
 LEVELS := $(DESIGN) $(DESIGN)_a1 $(DESIGN)_900 $(DESIGN)_900_a1 $(DESIGN)_compact $(DESIGN)_compact_a1
 
-# Concurrency, from the measured peaks against the machine's 48 GiB (runs/signoff_schedule.rst)
-SIGNOFF_RUNS ?= 3
+# Concurrency
+# A sign-off run at 5 threads peaked at 15.6 GiB (Pss) early in the run, when the design
+# is loaded and its equivalence, crossing and LVS steps run side by side. Two such peaks and
+# the 1 GiB the machine uses at rest leave 14.4 of its 47.2 GiB free, above the 25% margin
+# (11.8 GiB), while three would need 47.8 GiB. A grade's layout peaked at 3.5 GiB and its
+# own checks at 0.9 GiB, so those phases run all three grades at once. The measurements
+# are in runs/signoff_schedule.rst.
+SIGNOFF_RUNS ?= 2
 SIGNOFF_THREADS ?= 5
 LAYOUT_THREADS ?= 5
 CHECK_GRADE_THREADS ?= 4
@@ -92,7 +98,7 @@ signoff-level-%:
 # The own checks of one grade, at its clock and against its settings
 checks-grade-%:
 	mkdir -p build
-	$(call measure_step,checks/$*) $(MAKE) --no-print-directory checks GRADE=$* CHECK_THREADS=$(CHECK_GRADE_THREADS) \
+	$(call measure_step,checks/$*) $(MAKE) -j 1 --no-print-directory checks GRADE=$* CHECK_THREADS=$(CHECK_GRADE_THREADS) \
 	  > build/checks_grade_$*.log 2>&1; status=$$?; tail -n 1 build/checks_grade_$*.log; exit $$status
 
 # All six levels, the derivative's netlist against the 800 MHz grade's, every level's layouts
