@@ -64,8 +64,8 @@ GRADES := 800 900 compact
 LEVELS := $(DESIGN) $(DESIGN)_a1 $(DESIGN)_900 $(DESIGN)_900_a1 $(DESIGN)_compact $(DESIGN)_compact_a1
 
 # Concurrency
-# A sign-off run at 5 threads peaked at 15.6 GiB (Pss) early in the run, when the design
-# is loaded and its equivalence, crossing and LVS steps run side by side. Two such peaks and
+# A sign-off run at 5 threads peaked at 15.6 GiB (Pss) in its timing step, where each thread
+# runs a timing process of about 2.1 GiB beside the run's own 5.9 GiB. Two such peaks and
 # the 1 GiB the machine uses at rest leave 14.4 of its 47.2 GiB free, above the 25% margin
 # (11.8 GiB), while three would need 47.8 GiB. A grade's layout peaked at 3.5 GiB and its
 # own checks at 0.9 GiB, so those phases run all three grades at once. The measurements
