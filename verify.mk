@@ -38,8 +38,19 @@ CI_FUNCTION_THREADS ?= 3
 CI_EARLY_THREADS ?= 4
 CI_PARTS := function early-800 early-900 early-compact
 .PHONY: $(addprefix ci-,$(CI_PARTS))
+CI_LOGS := $(patsubst %,build/ci_%.log,$(subst -,_,$(CI_PARTS)))
 ci: model-test
+	rm -f $(CI_LOGS)
 	$(MAKE) --no-print-directory -k -j 4 $(addprefix ci-,$(CI_PARTS))
+	$(MAKE) --no-print-directory ci-logs
+
+# Every part must have run and ended with a passing verdict (PARTIAL: the checks that --only or
+# --early leave out), since a part that make skips leaves no log
+.PHONY: ci-logs
+ci-logs:
+	@for log in $(CI_LOGS); do \
+	  grep -Eq '^SIGNOFF (PASS|PARTIAL) ' $$log 2>/dev/null || { echo "ci: no passing verdict in $$log"; exit 1; }; \
+	done; echo "ci: $(words $(CI_LOGS)) parts passed"
 
 ci-function:
 	mkdir -p build
@@ -47,7 +58,8 @@ ci-function:
 	  || { cat build/ci_function.log; echo "ci: function failed"; exit 1; }
 	@grep -h '^SIGNOFF' build/ci_function.log; echo "ci: function passed"
 
-ci-early-%:
+# A static pattern rule, since make looks up no pattern rule for a phony target
+$(addprefix ci-,$(filter early-%,$(CI_PARTS))): ci-early-%:
 	mkdir -p build
 	$(MAKE) --no-print-directory early GRADE=$* THREADS=$(CI_EARLY_THREADS) > build/ci_early_$*.log 2>&1 \
 	  || { cat build/ci_early_$*.log; echo "ci: early $* failed"; exit 1; }
