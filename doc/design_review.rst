@@ -606,3 +606,137 @@ findings came back. Each row gives the answer and what covers it.
      - The record marks them as estimates and lists what ran only on the
        chosen arrangement.
      - ``runs/floorplan_compact.rst``
+
+Review of the release 1.3.1 plan
+--------------------------------
+
+The plan for release 1.3.1, which changes no layout and makes one
+unattended ``make signoff`` run sign off all six levels, was reviewed with
+the requirements and the plan alone. Twelve findings came back. Each row
+gives what now covers it, or says that it stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - Nothing showed that the checksum list came from release 1.3 rather
+       than from the tree that ran its generator, and byte equality depends
+       on the tool versions.
+     - risk
+     - ``make layout-sums`` wrote the list from the build of release 1.3's
+       clean clone (commit e86f0f9), and the same twelve checksums came from
+       three more builds made at other times. The tool versions are those of
+       ``tools/README.rst``. A new tool version needs the list written again
+       from a build of the release commit, confirmed by a second build.
+     - ``runs/signoff_schedule.rst``; ``release-compare`` in the release run
+   * - U2
+     - A differing checksum must fail the run, and the comparison belongs to
+       the layout phase, before any sign-off verdict.
+     - gap
+     - ``release-compare`` ends the layout phase, and a failure there stops
+       ``make signoff`` before the sign-off runs. Only then is release 1.3
+       rebuilt from its commit in a work tree and compared by XOR on every
+       layer. A clone without that commit fails at ``git worktree add``,
+       which was not tried.
+     - the run of ``release-compare`` with one checksum altered
+       (``runs/signoff_schedule.rst``)
+   * - U3
+     - The record check compares figures, not layouts, so a moved layout
+       with unchanged figures could take the release bars.
+     - risk
+     - The sign-off phase starts only after every final DEF and GDS has
+       matched release 1.3's checksums, so each release verdict stands on
+       exactly the recorded layout. A run with the release bars runs every
+       check of a whole run (29 and 30 passed).
+     - phase order in ``verify.mk``; the release run
+   * - U4
+     - The plan does not say what happens when a step fails mid-run.
+     - gap
+     - Inside a phase the other steps run on (``make -k``), nothing is
+       retried, and a failed phase ends the run with a non-zero status before
+       the next phase. Every step's exit status is in the step table. The
+       verdict summary is printed only when every phase passed, and no record
+       of a failed run is written by the run itself.
+     - ``signoff-phases`` in ``verify.mk``; open for the record of a failed
+       run
+   * - U5
+     - A sampled resident size misses short peaks, a per-process maximum
+       undercounts side-by-side checks, and files in memory do not show.
+     - risk
+     - The sampler sums the proportional set size of the whole process tree
+       about once a second. The build and scratch folders lie on disk. A
+       peak shorter than a sample can still be missed; the kernel's
+       high-water mark of a control group was not used.
+     - ``flow/measure.py``; the 25% margin of ``runs/signoff_schedule.rst``
+   * - U6
+     - Peaks depend on the thread count, the level and the machine, and the
+       margin had no figure.
+     - risk
+     - Thread counts are pinned in ``verify.mk``, every level's sign-off run
+       is measured in the release run's table, and the margin is 25% of the
+       machine (11.8 GiB). The run does not read the free memory at its start.
+     - step table of the release run (``runs/signoff_schedule.rst``); open
+       for a check of free memory at the start
+   * - U7
+     - CI's parallel early flows could meet a ``make signoff`` run on the
+       same machine.
+     - risk
+     - CI runs on its own machine at a landing. On this machine CI was
+       measured only after the release run had ended, and the README says to
+       run neither beside the other.
+     - ``runs/ci_time.rst``
+   * - U8
+     - The requirements ask for the early sign-off on every level, the A1
+       levels included, on the placed design or the synthesized netlist.
+     - gap
+     - Not done. CI runs the early sign-off on the three A0 levels, on their
+       stitched placements. Each A1 configuration includes the list of nets
+       that the respin rewires, which only the respin on the routed A0
+       writes, and an early run on an A1 level's synthesized netlist was not
+       tried.
+     - open (README)
+   * - U9
+     - The own checks are run per grade, on A0, while each A1 level has
+       checks of its own (scan shift through the rewired spares, reset), and
+       the hand-off must be in the run.
+     - gap
+     - The hand-off (databases, DEF, GDS and views of both revisions, the
+       spare-cell maps and the XOR results) is the run's last phase. The own
+       checks run on each grade's A0 only. The A1 levels rely on their
+       sign-off runs, the XOR through M1 and the respin's equivalence proof.
+     - ``make handoff`` in ``make signoff``; open for the own checks of the
+       A1 levels
+   * - U10
+     - Thread counts, stage tables or a launcher could carry tool names
+       outside ``tools/`` or become a wrapper of the sign-off command.
+     - risk
+     - Thread counts are make variables, the layout's threads are set in
+       ``tools/tools.mk``, and the step tables name each tool by the kind of
+       step it runs. The sampler starts the sign-off command unchanged,
+       passes its exit status on, and neither reads nor judges its output.
+     - ``tools/process_names.tsv``; ``flow/measure.py``
+   * - U11
+     - Deciding in advance that the three traces change no layout could hide
+       a sign-off fault.
+     - risk
+     - The traces found no fault of a released level. The IR figures appear
+       to charge each macro its Liberty power and the stated estimate
+       together, which errs on the safe side. No released row piece was
+       dropped, and lane rows are tied by end caps within 18 um, inside the
+       25 um tap distance.
+     - ``runs/trace_compact_ir.rst``, ``runs/trace_tap_rows.rst``,
+       ``runs/trace_macro_clock_lead.rst``
+   * - U12
+     - GDS headers usually carry write times, so the checksum may need the
+       XOR fallback.
+     - note
+     - The GDS writer is byte-stable here: four builds at different times
+       gave the same checksums. The XOR on every layer runs only where a
+       checksum differs.
+     - ``runs/signoff_schedule.rst``

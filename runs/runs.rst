@@ -43,6 +43,7 @@ run    change                               reached     setup WNS   TNS     hold
 29     compact, east_span arrangement       global      +70.0 ps    0       +15.0 ps    0         n/a     13,911
 30     compact, middle_pairs arrangement    global      +43.0 ps    0       +15.0 ps    0         n/a     13,895
 31     compact, east_span, first routed     sign-off    +69.9 ps    0       +13.7 ps    0         0       13,770
+32     release 1.3.1, clean clone b05da0d   release     +69.9 ps    0       +13.7 ps    0         0       13,770
 =====  ===================================  ==========  ==========  ======  ==========  ========  ======  ==========
 
 Runs 1 to 5 are recorded in ``route_macro_pins.rst``, runs 5, 7 and 8 in
@@ -107,3 +108,12 @@ the flow's on global routes after the repair there, and their area is the
 flow's design area, taps included. Run 31 is the chosen arrangement carried
 to GDS, with its A1 (``baseline_compact.rst`` and ``compact.rst``), judged by
 whole sign-off runs of A0 and A1.
+
+Run 32 is release 1.3.1 (``release_1_3_1.rst``): one ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of commit b05da0d rebuilt every
+level from the sources, found each final DEF and GDS equal to release 1.3's
+checksums, signed off all six levels with the release bars and passed the
+own checks of all three grades, in 3 h 14 min with at most 30.5 GiB of the
+machine in use. Its row gives the compact A0's figures, which equal run
+31's. Its stage table is in ``release_1_3_1.rst`` and its phases in
+``signoff_schedule.rst``.
