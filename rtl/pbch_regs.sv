@@ -67,6 +67,7 @@ module pbch_regs #(
   logic        port_rst_clk_n;
   logic        request_seen;
   logic        access_pending;
+  logic        access_orphan;
   logic        access_write;
   logic [13:0] access_addr;
   logic [31:0] access_wdata;
@@ -171,17 +172,31 @@ module pbch_regs #(
   // afterwards rather than lost in the register file's reset.
   assign perform = access_pending & rst_n & ~command_wait;
 
+  // A captured access outlives a register-port reset and is then performed
+  // without an acknowledge, so that a later request gets neither its
+  // acknowledge nor its read data. Only both resets together drop it, which
+  // gives an empty port after power-up.
   always_ff @(posedge clk) begin
-    if (!port_rst_clk_n) begin
+    if (!port_rst_clk_n && !rst_n) begin
       access_pending <= 1'b0;
+      access_orphan  <= 1'b0;
       cross_ack      <= 1'b0;
+    end else if (!port_rst_clk_n) begin
+      cross_ack <= 1'b0;
+      if (perform) begin
+        access_pending <= 1'b0;
+        access_orphan  <= 1'b0;
+      end else if (access_pending) begin
+        access_orphan <= 1'b1;
+      end
     end else begin
       if (capture) begin
         access_pending <= 1'b1;
       end
       if (perform) begin
         access_pending <= 1'b0;
-        cross_ack      <= 1'b1;
+        access_orphan  <= 1'b0;
+        cross_ack      <= ~access_orphan;
       end
       if (cross_ack && !request_seen) begin
         cross_ack <= 1'b0;
@@ -193,7 +208,7 @@ module pbch_regs #(
   always_ff @(posedge clk) begin
     if (!port_rst_clk_n) begin
       cross_rdata <= '0;
-    end else if (perform) begin
+    end else if (perform && !access_orphan) begin
       cross_rdata <= read_data;
     end
   end
