@@ -8,9 +8,12 @@ seeds="${*:-1 2 3}"
 mkdir -p "$build"
 cd "$root"
 
+cells="$FLOW_HOME/platforms/asap7/verilog/stdcell"
+
 echo "regs_run: building the testbench"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module regs_tb \
   --Mdir "$build/obj_regs" -o regs_tb \
+  "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
   rtl/pbch_pkg.sv rtl/pbch_bit_sync.sv rtl/pbch_reset_sync.sv \
   rtl/pbch_regs_port.sv rtl/pbch_regs.sv tb/unit/regs_tb.sv > "$build/regs_build.log" 2>&1 \
   || { tail -40 "$build/regs_build.log"; exit 1; }

@@ -310,7 +310,8 @@ module regs_tb;
       if (!seen_port_rst_n && reg_ack) begin
         fail("reg_ack high while the port is in reset");
       end
-      if (reg_ack && !seen_ack && !reg_req) begin
+      // The request that counts is the one held at the edge where reg_ack rose
+      if (reg_ack && !seen_ack && !seen_req) begin
         fail("reg_ack rose without a request");
       end
       if (!reg_ack && seen_ack && seen_req && seen_port_rst_n && port_rst_n) begin
@@ -1077,6 +1078,118 @@ module regs_tb;
     wait_decoder_idle();
   endtask
 
+  // Register-port reset while an access waits in the core
+  // kind 0: START behind a pending START, 1: CTX_PERIOD write behind a pending one,
+  // 2: START behind a pending START, then a core reset that the port reset overlaps
+  int waiting_kept = 0;
+
+  task automatic test_waiting_through_port_reset(input int kind);
+    logic [31:0] rdata;
+    bit          aborted;
+    int          starts_before;
+    int          periods_before;
+    time         release_time;
+    $display("regs_tb: register-port reset with %s waiting in the core%s",
+             kind == 1 ? "a CTX_PERIOD write" : "a START", kind == 2 ? ", overlapped by a core reset" : "");
+    wait_decoder_idle();
+    check_period_log(1'b0);
+    starts_before = start_accepts;
+    periods_before = period_accepts;
+
+    // Hold the first command pending
+    start_auto = 1'b0;
+    period_auto = 1'b0;
+    if (kind == 1) begin
+      reg_write_word(period_addr(0), 32'h0000_0005);
+      period_issued.push_back({2'd0, 4'd5});
+      period_issued.push_back({2'd1, 4'd7});
+    end else begin
+      reg_write_word(ADDR_COMMAND, 32'h0000_0005);
+    end
+
+    // Raise the second one, which reaches the core and waits there
+    @(posedge reg_clk);
+    #(DRIVE_DELAY);
+    reg_write = 1'b1;
+    reg_addr = (kind == 1) ? period_addr(1) : ADDR_COMMAND;
+    reg_wdata = (kind == 1) ? 32'h0000_0007 : 32'h0000_0006;
+    reg_req = 1'b1;
+    repeat (40) begin
+      @(posedge reg_clk);
+      if (reg_ack) begin
+        fail("an access was acknowledged while the command before it was pending");
+      end
+    end
+    if (!dut.access_pending) begin
+      fail("the waiting access did not reach the core");
+    end
+
+    // Reset the port, dropping the request, with a core reset around it for kind 2
+    if (kind == 2) begin
+      rst_pin_n = 1'b0;
+      core_reset_times.push_back($time);
+      for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
+        model_set(context_index, 7'd0);
+      end
+      wait_clk(8);
+    end
+    @(posedge reg_clk);
+    #(reg_half_ps / 2);
+    reg_rst_pin_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (6) @(posedge reg_clk);
+    #(reg_half_ps / 2);
+    reg_rst_pin_n = 1'b1;
+    repeat (4) @(posedge reg_clk);
+    if (kind == 2) begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      rst_pin_n = 1'b1;
+      wait_clk(8);
+    end
+
+    // A new request must wait for the kept access and take its own acknowledge and data
+    fork
+      begin
+        reg_read(ADDR_CAPABILITY, rdata);
+      end
+      begin
+        repeat (60) @(posedge reg_clk);
+        release_time = $time;
+        start_auto = 1'b1;
+        period_auto = 1'b1;
+      end
+    join
+    if (rdata !== capability_value()) begin
+      fail($sformatf("read after the kept access returned 0x%08h", rdata));
+    end
+    if (kind != 2 && access_end_time <= release_time) begin
+      fail("a request raised after the port reset was acknowledged before the kept access ran");
+    end
+    wait_clk(20);
+
+    // Check which commands ran
+    if (kind == 1) begin
+      if (period_accepts - periods_before != 2 || period_log[period_log.size() - 1] != {2'd1, 4'd7}) begin
+        fail("the CTX_PERIOD write that waited in the core was lost in the register-port reset");
+      end else begin
+        waiting_kept++;
+      end
+    end else if (kind == 0) begin
+      if (start_accepts - starts_before != 2 || start_log[start_log.size() - 1] != 2'd2) begin
+        fail("the START that waited in the core was lost in the register-port reset");
+      end else begin
+        waiting_kept++;
+      end
+    end else begin
+      if (start_accepts != starts_before) begin
+        fail("a START ran after both resets overlapped");
+      end
+    end
+    check_period_log(1'b0);
+    expect_read(ADDR_CAPABILITY, capability_value(), "read after the waiting-access phase");
+  endtask
+
   // Watchdog
   initial begin
     #(2_000_000_000);
@@ -1120,12 +1233,16 @@ module regs_tb;
       test_traffic(150);
       test_core_reset(10);
       test_port_reset(40);
+      test_waiting_through_port_reset(setting % 3);
     end
 
     $display("regs_tb: %0d accesses met a core reset in traffic", core_reset_overlaps);
     $display("regs_tb: register-port reset outcomes: %0d dropped, %0d completed in the core", port_dropped, port_completed);
     if (port_dropped == 0 || port_completed == 0) begin
       fail("the register-port reset sweep did not reach both outcomes");
+    end
+    if (waiting_kept != 4) begin
+      fail($sformatf("%0d of 4 accesses that waited in the core survived the register-port reset", waiting_kept));
     end
 
     if (errors == 0) begin
