@@ -298,8 +298,9 @@ What the next level must allow for
   served, and the port takes the next request only after ``reg_req`` has been
   low.
 * Firmware must wait for ``STATUS.clear_busy`` to fall after a START before it
-  sends the new cell's SSBs into that context, because a START of the context
-  being decoded waits for the command's last load.
+  sends the new cell's SSBs into that context and before it writes another
+  START, because a START of the context being decoded waits for the command's
+  last load.
 
 Revisions
 ---------

@@ -46,12 +46,16 @@ LLR stream
 A beat moves in every cycle where ``llr_valid`` and ``llr_ready`` are both
 high. Beats of one SSB come in rate-matched order, 108 of them, the first
 with ``llr_first`` and the header. Gaps are free. ``llr_ready`` is low during
-a core reset, during the 64 cycles of a context clear and while a decoder load
-reads the banks. The block does not require ``llr_valid`` to stay high while
-``llr_ready`` is low.
+a core reset and while the stream is held for a context clear or a decoder
+load. One clear or load holds it low for 67 cycles with the stream idle, and
+for up to 75 cycles when it follows the last beat of an SSB. Clears and loads
+that follow each other keep it low throughout. The block does not require
+``llr_valid`` to stay high while ``llr_ready`` is low.
 
-A beat with ``llr_first`` low when no SSB is in progress is discarded and
-sets ``STATUS.stray_beat``.
+The 108 beats of a dropped SSB are taken and discarded without setting
+``STATUS.stray_beat``. A beat with ``llr_first`` low when no SSB is in
+progress, which includes one after the 108th beat of a dropped SSB, is
+discarded and sets ``STATUS.stray_beat``.
 
 Results
 ~~~~~~~
@@ -67,7 +71,8 @@ The port is a four-phase handshake in ``reg_clk``. You raise ``reg_req``
 with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and hold them until
 ``reg_ack`` rises. ``reg_rdata`` is valid from the rise of ``reg_ack`` until
 ``reg_req`` falls. After a write it holds the addressed register's read
-value (0 for STATUS and COMMAND). You then drop ``reg_req``, and the block drops ``reg_ack``.
+value from before the write (0 for STATUS and COMMAND). You then drop
+``reg_req``, and the block drops ``reg_ack``.
 A new request may start once ``reg_ack`` is low. Every access completes,
 including one to an unmapped address, which reads 0 and ignores writes.
 When ``reg_rst_n`` asserts, you must drop any request that is outstanding.
@@ -89,7 +94,10 @@ address    name             access  fields
 0x008      STATUS           RO/W1C  see below
 0x00C      DECODE_CYCLES    RO      [15:0] cycles of the last decoded hypothesis,
                                     from the cycle its first bank word is loaded
-                                    to the first cycle its result is offered
+                                    to the cycle the decoder's final choice is
+                                    made. Waits for room in the result queue
+                                    are not counted. It reads 0 after a core
+                                    reset until a hypothesis has been decoded
 0x010+16c  CTX_CONFIG(c)    RW      [1:0] period (0: 2 frames, 1: 4 frames,
                                     2 and 3: 8 frames), [2] Lmax is 8,
                                     [3] SFN[0] known, [4] SFN[0],
@@ -102,7 +110,8 @@ address    name             access  fields
 =========  ===============  ======  ===========================================
 
 Context c is 0 to 3, so CTX_CONFIG is at 0x010, 0x020, 0x030 and 0x040. All
-read-write fields reset to 0. COMMAND reads 0.
+read-write fields reset to 0. COMMAND reads 0. Other COMMAND bits are
+ignored.
 
 STATUS fields:
 
@@ -166,9 +175,13 @@ START of the context that the decoder serves      waits, with clear_busy set, un
                                                   SSB of that context meanwhile meets its old
                                                   state
 DECODE while decoder_busy                         dropped, decode_rejected set
-START and DECODE in one write                     neither runs, command_error set
+START and DECODE in one write                     neither runs and command_error is set,
+                                                  whatever the mask and whether or not the
+                                                  decoder is busy; decode_rejected is not set
 START while a start is pending                    the write waits (no acknowledge) until the
-                                                  pending start is taken
+                                                  pending start is taken, with no bound of its
+                                                  own; the port serves no other access
+                                                  meanwhile
 CTX_PERIOD write while one is pending             the write waits in the same way
 START and DECODE in one write while a start is    command_error at once, no wait
 pending
@@ -177,8 +190,9 @@ CTX_PERIOD write during an SSB of that context    applies to the next SSB; the S
                                                   already took its index and stepped
 CTX_PERIOD write while a START of that context    the write lands first and the start then sets
 is pending                                        the index to 0
-an SSB that stops before its 108th beat with no   it stays in progress, so clears and decoder
-new llr_first                                     loads wait until it ends
+CTX_CONFIG write during an SSB of that context    applies from the next SSB
+an SSB, accepted or dropped, that stops before    it stays in progress, so clears and decoder
+its 108th beat with no new llr_first              loads wait until it ends
 decoder load and combiner on one bank             the load runs only between SSBs, with
                                                   llr_ready low; beats wait
 full result queue                                 the decoder waits at the end of the

@@ -116,8 +116,7 @@ without touching the banks and a status bit is set:
 
 The invalid check comes first, so an SSB for an invalid context sets no
 other status bit. Mismatch and out_of_range are checked independently, and
-one SSB can set both. A dropped SSB never shows as in progress, and its beats
-are taken and discarded without setting stray_beat.
+one SSB can set both. A dropped SSB never shows as in progress in CTX_STATE.
 
 An accepted SSB that is cut short by a new ``llr_first`` before its 108th
 beat keeps the beats it had already accumulated, sets status bit cut_short
@@ -193,8 +192,8 @@ cleared at the start of every accepted SSB of the context. Hypotheses that do
 not take the period are not written, so their flip bits have no effect.
 
 A start command clears the context's 64 words in all eight of its banks. The
-combiner runs it only between SSBs and holds ``llr_ready`` low for the 64
-cycles of the clear. Every SSB, the first included, then adds.
+combiner runs it only between SSBs and holds ``llr_ready`` low while it
+runs. Every SSB, the first included, then adds.
 
 A start of the context that the decoder's command is for waits until the last
 hypothesis of that command has been loaded, so that every result of a DECODE
@@ -366,7 +365,10 @@ have ``crc_ok`` clear. Firmware should decode only captured contexts
 
 Bank contents survive a core reset but the context state does not, so
 firmware must start every context after a core reset before streaming SSBs
-into it.
+into it. A decode of a context that is not captured descrambles with the bits
+of the cell ID in CTX_STATE, which is cell 0 after a core reset until the
+context's next first SSB, so its payload is of no use even where ``crc_ok``
+is set.
 
 Results
 -------
@@ -407,11 +409,12 @@ event                                  outcome
 core reset (``rst_n``) alone           ``llr_ready`` and ``res_valid`` drop at the clk
                                        edge where the synchronized reset asserts. Banks'
                                        contents are kept but every context loses its state
-                                       (captured clear, period index 0), the decoder and the
-                                       queue empty, and the register file returns to its
-                                       reset values. A register request that arrives during
-                                       the reset waits, unacknowledged, and is served after it.
-                                       A handshake already in flight completes normally.
+                                       (captured clear, cell ID and SSB index 0, period
+                                       index 0), the decoder and the queue empty, and the
+                                       register file returns to its reset values. A
+                                       register request that arrives during the reset
+                                       waits, unacknowledged, and is served after it. A
+                                       handshake already in flight completes normally.
 register-port reset (``reg_rst_n``)    ``reg_ack`` drops at the reg_clk edge where the
 alone                                  synchronized reset asserts, two or three edges after
                                        the pin falls. A request not yet passed to the core
