@@ -206,7 +206,10 @@ core reset during a register handshake            the handshake completes. An ac
                                                   served after the reset
 register-port reset during a handshake            a request not yet in the core is dropped; one
                                                   in the core completes there without an
-                                                  acknowledge at the port
+                                                  acknowledge at the port, also one that waits
+                                                  there behind a pending START, a pending
+                                                  CTX_PERIOD write or a core reset. A request
+                                                  raised after the reset is served after it
 reg_req still high when the register-port reset   ignored until reg_req has been low; the
 ends                                              access is neither repeated nor acknowledged
 decode of a context whose channel LLRs are all 0  runs; every result has res_crc_ok = 0

@@ -419,15 +419,21 @@ register-port reset (``reg_rst_n``)    ``reg_ack`` drops at the reg_clk edge whe
 alone                                  synchronized reset asserts, two or three edges after
                                        the pin falls. A request not yet passed to the core
                                        is dropped. One that reached the core completes
-                                       there, and its acknowledge is not delivered. The
-                                       core keeps running. A request that is still high
-                                       when the reset asserts is never served: the port
-                                       takes the next request only after it has seen
-                                       ``reg_req`` low, so the access is neither repeated
-                                       nor left half done. The initiator must withdraw any
-                                       request that is outstanding when this reset asserts.
-                                       A request raised after the pin is released is served
-                                       normally.
+                                       there, also when it still waits for a pending START
+                                       or CTX_PERIOD write or for a core reset, and its
+                                       acknowledge is not delivered. The core keeps
+                                       running. A request that is still high when the reset
+                                       asserts is never served: the port takes the next
+                                       request only after it has seen ``reg_req`` low, so
+                                       the access is neither repeated nor left half done.
+                                       The initiator must withdraw any request that is
+                                       outstanding when this reset asserts. A request
+                                       raised after the pin is released is served normally,
+                                       after any access that the core kept.
+both resets at once                    An access that waits in the core when both
+                                       synchronized resets are asserted in the same clk
+                                       cycle is dropped, so the block starts with none
+                                       after power-up.
 =====================================  ====================================================
 
 Unit boundaries

@@ -323,10 +323,24 @@ must still arrive and match, since the core keeps running.
    still show no ``decode_rejected`` once the decoder is idle.
 #. The same with the reset asserted after the DECODE's acknowledge has
    risen.
+#. START waiting in the core behind a pending START, then a register-port
+   reset. Two contexts are started and one of them is captured by a whole
+   SSB. An SSB of the other stops after 40 beats, so that its START is held
+   pending, and a START of the captured context is raised and must stay
+   unacknowledged for 300 ``reg_clk`` cycles. The port is then reset for six
+   cycles with ``reg_req`` dropped, and the SSB's remaining beats are sent.
+   Both contexts must then read neither captured nor invalid in CTX_STATE.
 
 Every reset in the first three phases is followed by an access in the first
 ``reg_clk`` cycle after release, and the read after it must return
 CAPABILITY.
+
+The register block's unit test (``tb/unit/regs_run.sh``) covers the other
+waits that a kept access can be in. With a START or a CTX_PERIOD write
+pending, a second one waits in the core, the port is reset, and a read of
+CAPABILITY raised after the reset must wait for it, return CAPABILITY, and
+see both commands taken in order. With a core reset around the port reset,
+the waiting START must not run.
 
 Meeting requests run
 ~~~~~~~~~~~~~~~~~~~~
