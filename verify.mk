@@ -114,7 +114,7 @@ checks-grade-%:
 	  > build/checks_grade_$*.log 2>&1; status=$$?; tail -n 1 build/checks_grade_$*.log; exit $$status
 
 # All six levels, the derivative's netlist against the 800 MHz grade's, every level's layouts
-# against release 1.3's checksums, the own checks and the hand-off folder. A phase that fails
+# against release 1.4's checksums, the own checks and the hand-off folder. A phase that fails
 # stops the run once its own steps have ended.
 signoff:
 	rm -rf $(MEASURE_DIR)
@@ -158,27 +158,27 @@ compact-netlist-compare:
 	cmp build/flow/synth/$(DESIGN).v build/flow_compact/synth/$(DESIGN).v
 	@echo "compact-netlist-compare: the derivative's netlist equals the 800 MHz grade's"
 
-# Release 1.3
-# Every level's final DEF and GDS are held against the checksums of release 1.3's layouts
-# (runs/release_1_3.sha256, written by make layout-sums). Both writers are byte-stable
-# (runs/signoff_schedule.rst), so a checksum that differs means a changed layout: release 1.3
+# Release 1.4
+# Every level's final DEF and GDS are held against the checksums of release 1.4's layouts
+# (runs/release_1_4.sha256, written by make layout-sums). Both writers are byte-stable
+# (runs/signoff_schedule.rst), so a checksum that differs means a changed layout: release 1.4
 # is then rebuilt from its commit in a work tree of its own, in this phase, its GDS files are
 # compared with the grade's new ones by XOR on every layer to show which layers changed, and
 # the comparison fails.
-RELEASE_1_3_COMMIT := e86f0f9
-RELEASE_1_3 := build/release_1_3
-RELEASE_SUMS := runs/release_1_3.sha256
+RELEASE_COMMIT := 21093e6
+RELEASE_REFERENCE := build/release_reference
+RELEASE_SUMS := runs/release_1_4.sha256
 
 # One grade's final layouts, named grade/revision/file in the checksum list
 LAYOUT_SUM_FILES = $(BUILD)/final/$(DESIGN).def $(GDS) $(A1_DIR)/final/$(DESIGN).def $(A1_GDS)
 layout_sum_names = sed -e 's| $(BUILD)/final/| $(GRADE)/a0/|; s| $(A1_DIR)/final/| $(GRADE)/a1/|'
 layout_sum_paths = sed -e 's| $(GRADE)/a0/| $(BUILD)/final/|; s| $(GRADE)/a1/| $(A1_DIR)/final/|'
 
-.PHONY: layout-sums layout-sums-grade release-compare release-compare-grade release-xor-grade release-1-3-reference
+.PHONY: layout-sums layout-sums-grade release-compare release-compare-grade release-xor-grade release-reference
 layout-sums-grade:
 	@sha256sum $(LAYOUT_SUM_FILES) | $(layout_sum_names)
 
-# Writes the checksums of the finished layouts in build/ to LAYOUT_SUMS (runs/release_1_3.sha256
+# Writes the checksums of the finished layouts in build/ to LAYOUT_SUMS (runs/release_1_4.sha256
 # unless told), and builds nothing: a missing file stops it.
 LAYOUT_SUMS ?= $(RELEASE_SUMS)
 layout-sums:
@@ -193,28 +193,28 @@ release-compare-grade:
 	if [ $$status -ne 0 ]; then $(MAKE) --no-print-directory release-xor-grade; fi; \
 	exit $$status
 
-release-1-3-reference: $(RELEASE_1_3)/done
+release-reference: $(RELEASE_REFERENCE)/done
 
-$(RELEASE_1_3)/done:
-	rm -rf $(RELEASE_1_3)
+$(RELEASE_REFERENCE)/done:
+	rm -rf $(RELEASE_REFERENCE)
 	git worktree prune
-	git worktree add --detach $(RELEASE_1_3) $(RELEASE_1_3_COMMIT)
+	git worktree add --detach $(RELEASE_REFERENCE) $(RELEASE_COMMIT)
 	for grade in $(GRADES); do \
-	  $(MAKE) -j 1 -C $(RELEASE_1_3) --no-print-directory layout a1-gds GRADE=$$grade THREADS=$(THREADS) || exit 1; \
-	done 2>&1 | tee build/release_1_3.log > /dev/null
+	  $(MAKE) -j 1 -C $(RELEASE_REFERENCE) --no-print-directory layout a1-gds GRADE=$$grade THREADS=$(THREADS) || exit 1; \
+	done 2>&1 | tee build/release_reference.log > /dev/null
 	touch $@
 
-release-xor-grade: $(RELEASE_1_3)/done
-	THREADS=$(THREADS) klayout -b -rd scope=all -rd first=$(RELEASE_1_3)/$(GDS) \
+release-xor-grade: $(RELEASE_REFERENCE)/done
+	THREADS=$(THREADS) klayout -b -rd scope=all -rd first=$(RELEASE_REFERENCE)/$(GDS) \
 	  -rd second=$(GDS) -rd result=build/release_compare/$(GRADE)_a0_xor.csv \
 	  -r eco/xor_layers.py 2>&1 | tee build/release_compare/$(GRADE)_a0_xor.log
-	THREADS=$(THREADS) klayout -b -rd scope=all -rd first=$(RELEASE_1_3)/$(A1_GDS) \
+	THREADS=$(THREADS) klayout -b -rd scope=all -rd first=$(RELEASE_REFERENCE)/$(A1_GDS) \
 	  -rd second=$(A1_GDS) -rd result=build/release_compare/$(GRADE)_a1_xor.csv \
 	  -r eco/xor_layers.py 2>&1 | tee build/release_compare/$(GRADE)_a1_xor.log
 
 release-compare:
 	@failed=0; for grade in $(GRADES); do $(MAKE) --no-print-directory release-compare-grade GRADE=$$grade || failed=1; done; \
-	if [ $$failed -eq 0 ]; then echo "release-compare: every level's final DEF and GDS equal release 1.3's checksums"; fi; \
+	if [ $$failed -eq 0 ]; then echo "release-compare: every level's final DEF and GDS equal release 1.4's checksums"; fi; \
 	exit $$failed
 
 # Release bars on the six levels, on the layouts that make signoff built, SIGNOFF_RUNS at a time;

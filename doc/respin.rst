@@ -144,10 +144,15 @@ The respin runs as five steps, each a make target of ``eco/eco.mk``.
    and routes those nets whole on M2 to M7. It can neither move nor reroute the
    special nets. The global router takes a net that still has wires as routed,
    so new pins far from a kept wire got no guide, and the detailed router then
-   ran them over held wires (49 violations). Routed whole, they closed.
+   ran them over held wires (49 violations). Routed whole, they closed. Where
+   markers remain, the held signal nets that they name are taken off the
+   special wiring, keeping their connections, and routed again together with
+   the changed nets. A held wire can leave no room at a spare cell's pin, or
+   end next to a stub that the cut left. The names of those nets go to
+   ``route/rerouted.txt``, and the script stops if any marker is left.
 #. ``eco/a1_wires.py splice`` puts the routed nets back into the edited DEF,
-   checks that each joins all its pins, and that every other net is the same
-   text as in A0's DEF.
+   the rerouted ones included, checks that each joins all its pins, and that
+   every other net is the same text as in A0's DEF.
 #. ``eco/a1_finish.tcl`` reads the result, checks placement, routing rules and
    antennas, writes the database, DEF and netlist and times both modes.
    ``eco/a1_wires.py compare`` then checks that die, rows, tracks, components,

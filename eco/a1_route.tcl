@@ -32,12 +32,52 @@ global_route -verbose
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $stage_dir/drc.rpt -verbose 1
 
+# Count the markers and the held nets they name
+proc read_markers {path block} {
+  set markers [open $path]
+  set text [read $markers]
+  close $markers
+  set held {}
+  foreach {whole name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![$net isSpecial] || [llength [$net getITerms]] < 2} { continue }
+    if {[$net getSigType] ne "SIGNAL"} { continue }
+    if {[lsearch -exact $held $name] < 0} { lappend held $name }
+  }
+  return [list [regexp -all {violation type:} $text] $held]
+}
+
+lassign [read_markers $stage_dir/drc.rpt $block] violations blocking
+puts "a1 route: $violations routing violations, [llength $blocking] held nets named in them"
+
+# Route again with the held nets that block the changed ones
+# A held wire can leave no room at a spare cell's pin, or end next to a stub that the cut
+# left. Those nets, named by the markers, are taken off the held wiring and routed anew
+# with the changed nets; their connections stay as they are.
+set rerouted {}
+if {$violations && [llength $blocking]} {
+  foreach name $blocking {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    foreach iterm [$net getITerms] { $iterm clearSpecial }
+    $net clearSpecial
+    lappend rerouted $name
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "a1 route: routing again with [llength $rerouted] held nets: $rerouted"
+  global_route -verbose
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $stage_dir/drc.rpt -verbose 1
+  lassign [read_markers $stage_dir/drc.rpt $block] violations blocking
+  puts "a1 route: $violations routing violations after routing again"
+}
+
 # Stop on markers
-set markers [open $stage_dir/drc.rpt]
-set violations [regexp -all {violation type:} [read $markers]]
-close $markers
-puts "a1 route: $violations routing violations"
 if {$violations} { error "a1 route: the changed nets did not route clean" }
 
-# Save the routed scratch design
+# Save the routed scratch design and the held nets routed with it
 write_def $stage_dir/routed.def
+set listing [open $stage_dir/rerouted.txt w]
+foreach name $rerouted { puts $listing $name }
+close $listing

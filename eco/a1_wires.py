@@ -596,6 +596,21 @@ def write_def(path, head, nets, tail):
         handle.writelines(tail)
 
 
+# Held nets that the router took off the held wiring and routed with the changed ones, named
+# as the DEF names them
+
+def read_rerouted(path, names):
+    if not path:
+        return set()
+    by_plain = {name.replace("\\", ""): name for name in names}
+    with open(path) as handle:
+        listed = [line.strip() for line in handle if line.strip()]
+    missing = [name for name in listed if name.replace("\\", "") not in by_plain]
+    if missing:
+        raise SystemExit(f"a1 wires: rerouted nets not in the design: {' '.join(missing[:10])}")
+    return {by_plain[name.replace("\\", "")] for name in listed}
+
+
 # Splice the routed nets back
 
 def splice(arguments):
@@ -605,6 +620,10 @@ def splice(arguments):
         changed = set(json.load(handle)["nets"])
     with open(arguments.report) as handle:
         changed -= set(json.load(handle)["held"])
+    rerouted = read_rerouted(arguments.rerouted, [name for name, text in held])
+    if rerouted:
+        log(f"{len(rerouted)} held nets were routed again with the changed nets: {' '.join(sorted(rerouted))}")
+    changed |= rerouted
     routed_by_name = dict(routed)
     result = []
     for name, text in held:
@@ -671,6 +690,7 @@ def compare(arguments):
     final_head, final_nets, final_tail = split_def(arguments.final)
     with open(arguments.changes) as handle:
         changed = set(json.load(handle)["nets"])
+    changed |= read_rerouted(arguments.rerouted, [name for name, text in start_nets])
     failures = 0
     for section in ("DIEAREA", "ROW", "TRACKS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS"):
         first = section_text(start_head + start_tail, section)
@@ -753,11 +773,13 @@ splice_parser.add_argument("--changes", required=True)
 splice_parser.add_argument("--report", required=True)
 splice_parser.add_argument("--lef", nargs="+", required=True)
 splice_parser.add_argument("--start")
+splice_parser.add_argument("--rerouted")
 splice_parser.add_argument("--output", required=True)
 compare_parser = commands.add_parser("compare")
 compare_parser.add_argument("--start", required=True)
 compare_parser.add_argument("--final", required=True)
 compare_parser.add_argument("--changes", required=True)
 compare_parser.add_argument("--frozen", required=True)
+compare_parser.add_argument("--rerouted")
 arguments = parser.parse_args()
 {"cut": cut, "splice": splice, "compare": compare}[arguments.command](arguments)

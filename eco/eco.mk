@@ -64,7 +64,8 @@ $(A1_SPLICED): $(A1_DIR)/route/inputs.sha
 	  --held $(@D)/held.def --scratch $(@D)/scratch.def --report $(@D)/cut.json 2>&1 | tee $(@D)/log.txt
 	$(A1_LAYOUT_ENV) $(LAYOUT) eco/a1_route.tcl 2>&1 | tee -a $(@D)/log.txt
 	python3 eco/a1_wires.py splice --held $(@D)/held.def --routed $(@D)/routed.def --changes $(A1_DIR)/edit/changes.json \
-	  --report $(@D)/cut.json --lef $(A1_LEFS) --start $(A0_DIR)/$(DESIGN).def --output $@ 2>&1 | tee -a $(@D)/log.txt
+	  --report $(@D)/cut.json --lef $(A1_LEFS) --start $(A0_DIR)/$(DESIGN).def --rerouted $(@D)/rerouted.txt --output $@ 2>&1 \
+	  | tee -a $(@D)/log.txt
 
 # Final database, DEF and netlist, held against A0 outside the changed nets
 $(A1_DIR)/final/inputs.sha: $(A1_SPLICED) FORCE
@@ -73,7 +74,8 @@ $(A1_DIR)/final/inputs.sha: $(A1_SPLICED) FORCE
 $(A1_FINAL): $(A1_DIR)/final/inputs.sha
 	$(A1_LAYOUT_ENV) $(LAYOUT) eco/a1_finish.tcl 2>&1 | tee $(@D)/log.txt
 	python3 eco/a1_wires.py compare --start $(A0_DIR)/$(DESIGN).def --final $(@D)/$(DESIGN).def \
-	  --changes $(A1_DIR)/edit/changes.json --frozen $(A1_DIR)/frozen.toml 2>&1 | tee -a $(@D)/log.txt
+	  --changes $(A1_DIR)/edit/changes.json --rerouted $(A1_DIR)/route/rerouted.txt --frozen $(A1_DIR)/frozen.toml 2>&1 \
+	  | tee -a $(@D)/log.txt
 
 $(A1_GDS): $(A1_FINAL) flow/merge_gds.py
 	$(call measure_named,gds) klayout -zz -rd def_file=$(A1_DIR)/final/$(DESIGN).def -rd gds_file=$@ -r flow/merge_gds.py 2>&1 | tee $(A1_DIR)/final/gds_log.txt
