@@ -740,3 +740,156 @@ gives what now covers it, or says that it stays open.
        gave the same checksums. The XOR on every layer runs only where a
        checksum differs.
      - ``runs/signoff_schedule.rst``
+
+Review of the register-port reset change
+----------------------------------------
+
+The change that keeps an access waiting in the core through a register-port
+reset, and the document changes made beside it, were reviewed with the
+requirements and the changed specification and interface document alone.
+Nineteen findings came back, grouped here. Each row gives what now covers
+it, or says that it stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Keeping an access that waits behind a core reset contradicts the
+       row that drops a waiting access where both resets overlap, since a
+       port reset during that wait is such an overlap.
+     - conflict
+     - The keeping rule names only a pending START or CTX_PERIOD write. No
+       state can survive both resets and also be defined after power-up, so
+       the overlap drops the access, as the reset table says.
+     - unit test of the register block (core reset around the port reset)
+   * - P2
+     - The both-resets outcome stood only in the specification.
+     - gap
+     - The interface's row on a register-port reset during a handshake
+       refers to the specification's reset table for an overlapping core
+       reset.
+     - interface document, where requests meet
+   * - P3
+     - "Asserted in the same clk cycle" had no pin-level meaning.
+     - gap
+     - The row now speaks of the two synchronized resets asserted together
+       in clk, and states that pins low together for at least four reg_clk
+       cycles always give that overlap. A shorter overlap of the pins may
+       keep or drop the access.
+     - reasoning from the synchronizer latencies; no test of a short
+       overlap (open)
+   * - P4
+     - Pins released at their minimum widths need not overlap in clk, and
+       the waiting-access flag would then start unknown.
+     - conflict
+     - The integration notes require both pins low together for at least
+       four reg_clk cycles at power-up.
+     - testbench bring-up and the reset check hold both pins low together
+       for longer; sign-off's runs from random starts and from all ones
+   * - P5
+     - The waiting-access flag resets from neither reset alone, against the
+       rule that every register resets from its domain's reset.
+     - risk
+     - It resets in clk from the core's synchronized reset together with
+       the register-port reset after its existing two-stage synchronizer
+       into clk, which sign-off's crossing check already lists.
+     - sign-off, crossings
+   * - P6
+     - A core reset alone while a kept access waits had no stated outcome.
+     - gap
+     - The core reset clears the pending START, and the kept access is then
+       performed after the reset, as the core reset's row says of every
+       access not yet performed.
+     - not tested (open)
+   * - P7
+     - A second register-port reset while a kept access waits.
+     - gap
+     - A request raised after the first reset is not passed to the core
+       while the kept access waits, so the second reset drops it and the
+       kept access still runs.
+     - not tested (open)
+   * - P8
+     - The order of the kept access and a new request, and the length of
+       the wait, stood only in the specification.
+     - gap
+     - The interface's row now says that a new request is passed to the
+       core only after the kept access has run, and the row on a START
+       behind a pending one says that the wait has no bound of its own.
+     - unit test of the register block (order and read data)
+   * - P9
+     - "Access in the first cycle after either reset: served normally" did
+       not allow for a kept access.
+     - conflict
+     - The row now says the access is served after any access that the core
+       kept.
+     - interface document, where requests meet
+   * - P10, P13
+     - The initiator cannot tell whether its access was kept or dropped, and
+       the firmware notes did not say what changed.
+     - gap
+     - The integration notes say that a register-port reset does not cancel
+       a START or CTX_PERIOD write that reached the core, and that firmware
+       reads CTX_STATE or clear_busy back instead of writing it again.
+     - integration notes
+   * - P11
+     - The acknowledge between the fall of the reset pin and the
+       synchronized reset.
+     - note
+     - The port acknowledges only a request still held at its edge, and the
+       initiator drops its request as the pin falls, so no acknowledge
+       rises after that.
+     - testbench assertion on the register handshake
+   * - P12
+     - Where the kept access's address and data live, since the initiator
+       drives new values after the reset.
+     - risk
+     - The core captures address, data and direction into registers of its
+       own when it takes the access, so later values at the port do not
+       reach it.
+     - unit test of the register block (commands taken with their own
+       values)
+   * - P14
+     - The verification plan's new phase left out the START written to hold
+       one pending, and checks only the end state at the ports.
+     - gap
+     - The phase's description now names that START. The ordering is
+       checked in the unit test, not at the block's ports.
+     - testbench run ``test=reg_reset``; port-level ordering open
+   * - P15
+     - The specification counted the decode "to the result" while the
+       interface now counts DECODE_CYCLES to the final choice.
+     - conflict
+     - The specification's sentence now ends at the final choice. The
+       5,730 cycles of the speed-grade table are the testbench's figure
+       from the ports, which includes the cycles up to the result.
+     - specification, decoder cycle budget
+   * - P16
+     - Clears and loads that follow each other have no figure beyond "low
+       throughout".
+     - note
+     - None. The interface gives the single figures only.
+     - open
+   * - P17
+     - The interface does not say that a dropped SSB is never shown as in
+       progress in CTX_STATE.
+     - note
+     - None. The rule stands in the specification.
+     - open
+   * - P18
+     - "Read value from before the write" is unclear for a write that
+       waited behind a pending one.
+     - note
+     - None. The read value is the one the register holds when the write is
+       performed.
+     - open
+   * - P19
+     - START with DECODE and a mask of 0.
+     - note
+     - Consistent: command_error is set whatever the mask.
+     - none needed

@@ -297,6 +297,13 @@ What the next level must allow for
   ``reg_rst_n`` asserts. A request held high through that reset is never
   served, and the port takes the next request only after ``reg_req`` has been
   low.
+* At power-up, hold ``rst_n`` and ``reg_rst_n`` low together for at least four
+  ``reg_clk`` cycles, so that the register block starts with no access
+  waiting in its core.
+* A register-port reset does not cancel a START or CTX_PERIOD write that has
+  reached the core. It still runs, without an acknowledge, and the next access
+  waits for it. After such a reset, read CTX_STATE or ``STATUS.clear_busy``
+  back rather than writing the command again.
 * Firmware must wait for ``STATUS.clear_busy`` to fall after a START before it
   sends the new cell's SSBs into that context and before it writes another
   START, because a START of the context being decoded waits for the command's

@@ -207,11 +207,15 @@ core reset during a register handshake            the handshake completes. An ac
 register-port reset during a handshake            a request not yet in the core is dropped; one
                                                   in the core completes there without an
                                                   acknowledge at the port, also one that waits
-                                                  there behind a pending START, a pending
-                                                  CTX_PERIOD write or a core reset. A request
-                                                  raised after the reset is served after it
+                                                  there behind a pending START or CTX_PERIOD
+                                                  write. A request raised after the reset is
+                                                  passed to the core only after that access
+                                                  has run. Where a core reset overlaps the
+                                                  port reset, the specification's reset table
+                                                  (Clocks and resets) gives the outcome
 reg_req still high when the register-port reset   ignored until reg_req has been low; the
 ends                                              access is neither repeated nor acknowledged
 decode of a context whose channel LLRs are all 0  runs; every result has res_crc_ok = 0
-access in the first cycle after either reset      served normally
+access in the first cycle after either reset      served normally, after any access that the
+                                                  core kept through a register-port reset
 ================================================  ==============================================

@@ -336,7 +336,7 @@ Only path 0 is active until the first information bit (leaf 247), so the
 steps into SRAM cost far less than L paths throughout would. The count of
 ``model/cycles.py``, with the RTL's latencies (3 cycles after an SRAM step, 1
 after a flip-flop step, none after a leaf step, 4 for a selection, 7 for the
-final choice), counts from the first load word to the result:
+final choice), counts from the first load word to the final choice:
 
 ===============================================  ===============
 item                                             cycles at L = 8
@@ -420,20 +420,21 @@ alone                                  synchronized reset asserts, two or three 
                                        the pin falls. A request not yet passed to the core
                                        is dropped. One that reached the core completes
                                        there, also when it still waits for a pending START
-                                       or CTX_PERIOD write or for a core reset, and its
-                                       acknowledge is not delivered. The core keeps
-                                       running. A request that is still high when the reset
+                                       or CTX_PERIOD write, and its acknowledge is not
+                                       delivered. The core keeps running. A request that is still high when the reset
                                        asserts is never served: the port takes the next
                                        request only after it has seen ``reg_req`` low, so
                                        the access is neither repeated nor left half done.
                                        The initiator must withdraw any request that is
                                        outstanding when this reset asserts. A request
-                                       raised after the pin is released is served normally,
-                                       after any access that the core kept.
-both resets at once                    An access that waits in the core when both
-                                       synchronized resets are asserted in the same clk
-                                       cycle is dropped, so the block starts with none
-                                       after power-up.
+                                       raised after the pin is released is passed to the
+                                       core only after any access that the core kept, and
+                                       is then served normally.
+both resets at once                    An access that waits in the core while the core's
+                                       synchronized reset and the register-port reset,
+                                       synchronized into clk, are asserted together is
+                                       dropped, and pins that are low together for at
+                                       least four reg_clk cycles always give that overlap.
 =====================================  ====================================================
 
 Unit boundaries

@@ -325,9 +325,10 @@ must still arrive and match, since the core keeps running.
    risen.
 #. START waiting in the core behind a pending START, then a register-port
    reset. Two contexts are started and one of them is captured by a whole
-   SSB. An SSB of the other stops after 40 beats, so that its START is held
-   pending, and a START of the captured context is raised and must stay
-   unacknowledged for 300 ``reg_clk`` cycles. The port is then reset for six
+   SSB. An SSB of the other stops after 40 beats, and a START of that context
+   is written and held pending until the SSB ends. A START of the captured
+   context is then raised and must stay unacknowledged for 300 ``reg_clk``
+   cycles. The port is then reset for six
    cycles with ``reg_req`` dropped, and the SSB's remaining beats are sent.
    Both contexts must then read neither captured nor invalid in CTX_STATE.
 
