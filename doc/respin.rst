@@ -51,13 +51,15 @@ tie rule                     1      one INVx1 whose input is already on its
                                     cluster's tie-low net, so its output is one.
                                     It drives ``tie_agree_first``, and A0's
                                     tie cell is taken off the net.
-saturation flags             29     per flag: one SDFHx1 holding the flag F, a
+saturation flags             30     per flag: one SDFHx1 holding the flag F, a
                                     NOR2 giving F and not clear, an AO22 giving
                                     the next state, a NOR2 giving the read term,
-                                    an AO22 ORing it into the read data, and two
-                                    XOR2x2 repeating the clip pulse and F across
-                                    the die. One INVx1 inverts the STATUS read
-                                    select for all four flags.
+                                    an AO22 ORing it into the read-data
+                                    register's next state, and two XOR2x2
+                                    repeating the clip pulse and F across the
+                                    die. For all four flags, one AO22 forms the
+                                    load strobe and one NAND2 gates the STATUS
+                                    read select with it.
 ===========================  =====  ==============================================
 
 The flags use these equations, where ``QN`` is the spare flip-flop's output
@@ -66,23 +68,20 @@ and ``reset_n`` the synchronized core reset:
 * kept = NOR(QN, clear(c)), which is F and not clear,
 * next = AO22(reset_n, clip(c), reset_n, kept), which is reset_n and (clip or
   kept),
-* term = NOR(select_n, QN), which is the STATUS read select and F,
-* read = AO22(old, old, term, term), which is the old read term of bit 24 + c
-  or the flag.
+* load = AO22(load_term, released, 0, 0), with the B inputs left on the
+  cluster's tie-low net, which is the read-data registers' load strobe,
+* status_load_n = NAND(select, load), shared by the four flags,
+* term = NOR(status_load_n, QN), which is the loaded STATUS read and F,
+* next_rdata = AO22(term, term, next_old, next_old), which is the old next
+  state of ``u_regs/cross_rdata[24 + c]`` or the term, on the register's D
+  input.
 
-Where the gate in front of ``u_regs/cross_rdata[24 + c]`` inverts (an AOI,
-OAI, NAND or NOR cell), the old read term arrives there inverted, and ORing
-the flag into it would clear the bit instead of setting it. The script then
-takes two AO22 cells for the read term in place of the NOR2 and AO22:
-
-* term_n = AO22(select_n, select_n, QN, QN), which is not (select and F),
-* read_n = AO22(old_n, term_n, 0, 0), with the B inputs left on the cluster's
-  tie-low net, which is the inverted old term and not the flag.
-
-The cell count is the same. The 800 MHz netlist has and-or gates in front
-of all four bits. The 900 MHz synthesis maps bit 27's as an OAI22, and the
-first 900 MHz A1 (run 25) was caught by sign-off's equivalence check on
-``u_regs.cross_rdata[27]`` before the script knew this case.
+The read-data registers hold their value unless the port reset or the load
+term is true. Synthesis mixes that strobe into the read terms of each bit,
+and STATUS bits 27:24 have no read term in A0 at all, so no net in front of
+the register carries the read data alone. The flag therefore goes in at the
+register's D input, gated by the load strobe, so the register keeps its
+value between loads and clears in the port reset as in A0.
 
 The clip pulse and the flag each cross about 90 um between the combiner, the
 clear strobe's driver and the read data. Each goes through a spare XOR2x2
@@ -107,17 +106,19 @@ STATUS read select              the kept net ``u_regs/status_read_select``
 reset_n                         the output of ``u_rst_sync_core/u_bypass``, followed
                                 through buffers and inverters to the nearest copy in
                                 true polarity
-old read term of bit 24 + c     the input of the gate in front of
-                                ``u_regs/cross_rdata[24 + c]`` that no other of
-                                the four gates shares and that does not come back
-                                from the flip-flop's own output
+load_term                       the other input of the gate that ORs the port
+                                reset synchronizer's QN
+                                (``u_regs/u_port_reset_sync/stage_2``) with a term
+                                formed from ``u_regs/access_orphan``'s QN
+released                        the inverter of that QN
+next_old                        the D input of ``u_regs/cross_rdata[24 + c]``
 ==============================  ====================================================
 
 Each flag's flip-flop is the free spare flip-flop nearest to the driver of
 its clear strobe whose clock traces back to ``clk`` through buffers alone.
 The NOR2 and AO22 of the next state come from the cluster nearest to that
 driver that still has both, and those of the read term from the cluster
-nearest to the capture gate. The strobe comes from the address decode late
+nearest to the read-data register. The strobe comes from the address decode late
 in the cycle, and in A0 its driver stands about 90 um east of the read-data
 capture flip-flops. With the flag beside the capture flip-flop, that long
 wire lay on the strobe's path and the flags missed setup by up to 104 ps

@@ -241,77 +241,52 @@ set reset_nets [polarity_nets $reset_source 0]
 puts "a1: core reset [$reset_source getName], [dict size $reset_nets] buffered copies"
 set status_select [find_net u_regs/status_read_select]
 
-set read_gates {}
 set read_flops {}
 foreach bit {24 25 26 27} {
-  set flop [find_inst "u_regs/cross_rdata\[$bit\]"]
-  set gate [[driver [[$flop findITerm D] getNet]] getInst]
-  lappend read_flops $flop
-  lappend read_gates $gate
+  lappend read_flops [find_inst "u_regs/cross_rdata\[$bit\]"]
 }
 
-# Find the read-data term of each bit
-# The gate before each capture flop ANDs its read data with the capture strobe and ORs in the
-# hold path. The read-data net is the input that no other of the four gates shares and that
-# does not come back from the flop's own output.
-proc hold_nets {flop} {
-  set nets [dict create]
-  set queue [list [[$flop findITerm QN] getNet] 0]
-  while {[llength $queue]} {
-    set queue [lassign $queue net depth]
-    dict set nets $net 1
-    if {$depth >= 2} continue
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      foreach out [[$iterm getInst] getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] [expr {$depth + 1}] }
-      }
-    }
-  }
-  return $nets
-}
-
-# Tell whether a capture gate inverts its inputs
-# The capture gates that synthesis gives are and-or cells, or their inverting forms.
-proc capture_inverts {gate} {
+# Find the load strobe of the read data
+# The read-data registers take their next value when the port reset or the load term is
+# true, and keep it otherwise. Synthesis mixes that strobe into each bit's read terms, so the
+# flag goes in at each register's D input instead, gated by the load term and the released
+# port reset. The load term is the other input of the gate that ORs it with the synchronized
+# port reset (its QN), and is itself formed with access_orphan's QN. The released reset is
+# the inverter of that QN.
+set port_reset [[[find_inst u_regs/u_port_reset_sync/stage_2] findITerm QN] getNet]
+set orphan_n [[[find_inst u_regs/access_orphan] findITerm QN] getNet]
+set port_released ""
+set load_term ""
+foreach iterm [$port_reset getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set gate [$iterm getInst]
   set master [[$gate getMaster] getName]
-  if {[regexp {^(AOI|OAI|NAND|NOR)[0-9]} $master]} { return 1 }
-  if {[regexp {^(AO|OA|AND|OR)[0-9]} $master]} { return 0 }
-  error "a1: capture gate [$gate getName] is a $master, of neither polarity known"
-}
-
-set read_nets {}
-foreach flop $read_flops gate $read_gates {
-  set held [hold_nets $flop]
-  set best ""
-  set best_others 1e9
-  foreach net [lsort -unique [input_nets $gate]] {
-    if {[dict exists $held $net]} continue
-    set shared 0
-    foreach other $read_gates {
-      if {$other ne $gate && $net in [input_nets $other]} { set shared 1 }
-    }
-    if {$shared} continue
-    set others 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getInst] ne $gate} { incr others }
-    }
-    if {$others < $best_others} {
-      set best_others $others
-      set best $net
+  if {[string match SDF* $master]} continue
+  set out [[lindex [lmap term [$gate getITerms] { if {[$term isOutputSignal]} { set term } else continue }] 0] getNet]
+  if {[string match INV* $master]} {
+    if {$port_released eq ""} { set port_released $out }
+    continue
+  }
+  foreach net [input_nets $gate] {
+    if {$net eq $port_reset} continue
+    set source [driver $net]
+    if {$source eq "NULL"} continue
+    if {[lsearch -exact [input_nets [$source getInst]] $orphan_n] >= 0} {
+      if {$load_term ne "" && $load_term ne $net} { error "a1: two load terms of the read data, [$load_term getName] and [$net getName]" }
+      set load_term $net
     }
   }
-  if {$best eq ""} { error "a1: no read-data term found at [$gate getName]" }
-  lappend read_nets $best
-  puts "a1: [$flop getName] reads [$best getName] through [$gate getName]"
 }
+if {$port_released eq ""} { error "a1: no inverter of the port reset [$port_reset getName]" }
+if {$load_term eq ""} { error "a1: no load term of the read data beside the port reset [$port_reset getName]" }
+puts "a1: read data load term [$load_term getName], port reset released [$port_released getName]"
 
 # Build the four sticky flags
 # Each flag F is a spare flip-flop on the free-running clock. Its next state is
 # reset & (clip | F & ~clear), so a clip wins over a clear and the core reset wins over both.
 # The read bit becomes old | (status_read_select & F).
-set select_inverter ""
-foreach context {0 1 2 3} flop_rdata $read_flops gate $read_gates read_net $read_nets {
+set status_load_n ""
+foreach context {0 1 2 3} flop_rdata $read_flops {
   set bit [expr {24 + $context}]
   set clip_flop [find_inst "u_combiner/evt_clip\[$context\]"]
   set clip_nets [polarity_nets [[$clip_flop findITerm QN] getNet] 1]
@@ -324,18 +299,18 @@ foreach context {0 1 2 3} flop_rdata $read_flops gate $read_gates read_net $read
   set clear_driver [[driver $clear_net] getInst]
   set flag [take_spare {flop_a flop_b} [center $clear_driver] "sticky flag $context" [plain [[$block findNet clk] getName]]]
   lassign [take_pair [center $clear_driver] "flag $context kept unless cleared" "flag $context next state"] keep_gate next_gate
-  set inverting [capture_inverts $gate]
-  if {$inverting} {
-    set read_gate [take_spare {mux} [center $gate] "flag $context read term, inverted"]
-    set or_gate [take_spare {mux} [center $gate] "STATUS bit $bit read data, inverted"]
-  } else {
-    lassign [take_pair [center $gate] "flag $context read term" "STATUS bit $bit read data"] read_gate or_gate
-  }
-  if {$select_inverter eq ""} {
-    set select_inverter [take_spare {inv_a inv_b mux_inv} [center $read_gate] "status_read_select inverted"]
-    move_pin $select_inverter A $status_select
-    set select_n [new_net a1_status_read_select_n]
-    move_pin $select_inverter Y $select_n
+  lassign [take_pair [center $flop_rdata] "flag $context read term" "STATUS bit $bit read data"] read_gate or_gate
+  if {$status_load_n eq ""} {
+    set load_gate [take_spare {mux} [center $read_gate] "read data load, port reset released"]
+    set status_gate [take_spare {nand} [center $read_gate] "STATUS read loaded, inverted"]
+    set read_load [new_net a1_read_load]
+    move_pin $load_gate A1 $load_term
+    move_pin $load_gate A2 $port_released
+    move_pin $load_gate Y $read_load
+    set status_load_n [new_net a1_status_load_n]
+    move_pin $status_gate A $status_select
+    move_pin $status_gate B $read_load
+    move_pin $status_gate Y $status_load_n
   }
   set flag_n [[$flag findITerm QN] getNet]
 
@@ -368,35 +343,20 @@ foreach context {0 1 2 3} flop_rdata $read_flops gate $read_gates read_net $read
   set flag_far [new_net a1_flag_${context}_far]
   move_pin $flag_repeater Y $flag_far
 
-  # Wire the read term in front of the capture gate
-  # An inverting capture gate takes its read data inverted, so there the flag clears that net
-  # instead: read_n & (select_n | flag_n), with the second AO22's B inputs left on its tie net.
+  # OR the read term into the register's next state
+  # The AO22 takes the term on both A inputs and the old next state on both B inputs.
   set term [new_net a1_flag_${context}_read]
-  if {$inverting} {
-    move_pin $read_gate A1 $select_n
-    move_pin $read_gate A2 $select_n
-    move_pin $read_gate B1 $flag_far
-    move_pin $read_gate B2 $flag_far
-    move_pin $read_gate Y $term
-  } else {
-    move_pin $read_gate A $select_n
-    move_pin $read_gate B $flag_far
-    move_pin $read_gate Y $term
-  }
+  move_pin $read_gate A $status_load_n
+  move_pin $read_gate B $flag_far
+  move_pin $read_gate Y $term
+  set next_state [[$flop_rdata findITerm D] getNet]
   set read_data [new_net a1_rdata_$bit]
-  foreach iterm [$read_net getITerms] {
-    if {[$iterm getInst] eq $gate} { move_pin $gate [[$iterm getMTerm] getName] $read_data }
-  }
-  if {$inverting} {
-    move_pin $or_gate A1 $read_net
-    move_pin $or_gate A2 $term
-  } else {
-    move_pin $or_gate A1 $read_net
-    move_pin $or_gate A2 $read_net
-    move_pin $or_gate B1 $term
-    move_pin $or_gate B2 $term
-  }
+  move_pin $or_gate A1 $term
+  move_pin $or_gate A2 $term
+  move_pin $or_gate B1 $next_state
+  move_pin $or_gate B2 $next_state
   move_pin $or_gate Y $read_data
+  move_pin $flop_rdata D $read_data
   puts "a1: flag $context from clip [$clip_net getName] and reset [$reset_net getName]"
 }
 
