@@ -165,7 +165,7 @@ compact-netlist-compare:
 # is then rebuilt from its commit in a work tree of its own, in this phase, its GDS files are
 # compared with the grade's new ones by XOR on every layer to show which layers changed, and
 # the comparison fails.
-RELEASE_COMMIT := badf28f
+RELEASE_COMMIT := f8dc734
 RELEASE_REFERENCE := build/release_reference
 RELEASE_SUMS := runs/release_1_4.sha256
 
