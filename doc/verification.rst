@@ -489,9 +489,9 @@ apart), so the A1 cases and flag checks separate the two revisions.
 
 The largest decode count was 5,730 cycles a hypothesis (limit 12,000), and
 DECODE_CYCLES read at most 5,722. The sign-off command's coverage and mutant
-checks, run with this bench, give 99.8% of the RTL's lines and 99.6% of its
+checks, run with this bench, give 99.5% of the RTL's lines and 99.4% of its
 branches, and 28 of 30 drawn mutants caught (16 of 20 in control logic) at the
-default seed, with the six survivors below. In the release runs of
+default seed, with the six survivors below (release 1.4's sign-off runs). In the release runs of
 ``runs/release_1_0.rst``, the gate-level check passed all twelve runs with
 this bench on the synthesized and the final netlist of both revisions, from
 three random starts and from all ones (24 of 24 items each).
