@@ -2,7 +2,7 @@ PBCH decoder integration notes
 ==============================
 
 The block is hardened flat as one hard macro, ``pbch_decoder``, on ASAP7, in
-two speed grades: 800 MHz (released in 1.1 and unchanged since) and 900 MHz.
+two speed grades: 800 MHz and 900 MHz.
 Both grades have the same die, pins, floorplan and function. Its die is 182.952 by 141.210 um with a core of 180.792 by 139.050 um, and it
 holds 16 register file banks along the north and south edges and three decoder
 SRAMs in the east. A compact derivative of the 800 MHz grade puts the same
@@ -101,23 +101,23 @@ final 800 MHz layout, with extracted wires:
 ========  ======  =================  =================
 trunk     corner  flip-flops         macro clock pins
 ========  ======  =================  =================
-combiner  slow    348.7 to 364.3 ps  284.6 to 313.1 ps
-combiner  fast    197.3 to 210.8 ps  165.8 to 191.3 ps
-decoder   slow    343.3 to 360.8 ps  226.1 to 236.1 ps
-decoder   fast    192.4 to 203.6 ps  132.6 to 141.0 ps
+combiner  slow    330.4 to 346.1 ps  263.1 to 293.3 ps
+combiner  fast    187.1 to 199.9 ps  150.1 to 177.0 ps
+decoder   slow    332.0 to 360.6 ps  221.8 to 236.3 ps
+decoder   fast    187.3 to 203.9 ps  127.7 to 138.7 ps
 ========  ======  =================  =================
 
-The 900 MHz layout gives these, from its own clock-tree check. Its leads,
-over both clock pins of every register file, are 40.7 to 104.1 ps at the
-slow corner and 13.3 to 55.8 ps at the fast one:
+The 900 MHz layout gives these, from its own clock-tree check. Its leads
+are 58.3 to 131.0 ps at the slow corner and 22.8 to 68.6 ps at the fast
+one:
 
 ========  ======  =================  =================
 trunk     corner  flip-flops         macro clock pins
 ========  ======  =================  =================
-combiner  slow    324.4 to 337.7 ps  260.7 to 290.6 ps
-combiner  fast    184.4 to 194.9 ps  150.4 to 177.3 ps
-decoder   slow    325.7 to 343.7 ps  228.2 to 242.9 ps
-decoder   fast    183.2 to 195.1 ps  131.4 to 143.3 ps
+combiner  slow    346.6 to 360.1 ps  265.6 to 297.3 ps
+combiner  fast    193.8 to 207.6 ps  151.4 to 179.5 ps
+decoder   slow    348.2 to 370.9 ps  224.1 to 240.2 ps
+decoder   fast    192.6 to 209.9 ps  130.4 to 143.3 ps
 ========  ======  =================  =================
 
 The figures below are from sign-off, as the mean arrival at the registers.
@@ -127,40 +127,41 @@ their placements do.
 =========  =====  =======  =========  =======
 clock      grade  slow     typical    fast
 =========  =====  =======  =========  =======
-clk        800    317 ps   230 ps     182 ps
-clk        900    297 ps   216 ps     172 ps
-reg_clk    800    188 ps   133 ps     103 ps
-reg_clk    900    166 ps   123 ps     100 ps
+clk        800    307 ps   223 ps     177 ps
+clk        900    320 ps   232 ps     182 ps
+reg_clk    800    179 ps   128 ps     100 ps
+reg_clk    900    185 ps   131 ps     102 ps
 =========  =====  =======  =========  =======
 
-At 800 MHz, skew between registers on a path is 33 ps, and the largest
-clock pin slew at typical is 38 ps. The registers at the ports lie within
-15.0 ps of the mean arrival of their clock. At 900 MHz the same figures are
-34.4 ps of skew, 38.0 ps of slew and 19.5 ps at the ports. These figures are from the A0 release runs of
-``runs/release_1_1.rst`` and ``runs/release_1_2.rst``.
+At 800 MHz, skew between registers on a path is 42.6 ps, and the largest
+clock pin slew at typical is 42.3 ps. The registers at the ports lie within
+21.6 ps of the mean arrival of their clock. At 900 MHz the same figures are
+38.2 ps of skew, 37.9 ps of slew and 20.8 ps at the ports. These figures are
+from the A0 sign-off runs of ``runs/release_1_4.rst``.
 
 The worst slacks at sign-off, over both modes, are these. A1 differs from A0
-only on the rewired flag paths, which keep 191 ps of setup slack or more at
-900 MHz (213 ps at 800 MHz), since A0 sizes the drivers that they share
+only on the rewired flag paths, which keep 62.7 ps of setup slack or more at
+900 MHz (110.4 ps at 800 MHz), since A0 sizes the drivers that they share
 with it.
 
 =====  ========  ==================  ==================
 grade  revision  setup (slow)        hold (fast)
 =====  ========  ==================  ==================
-800    A0        +124.6 ps           +13.6 ps
-800    A1        +124.6 ps           +13.6 ps
-900    A0        +50.4 ps            +12.5 ps
-900    A1        +47.2 ps                +12.5 ps
+800    A0        +95.0 ps            +14.0 ps
+800    A1        +95.0 ps            +14.0 ps
+900    A0        +34.9 ps            +13.1 ps
+900    A1        +35.7 ps            +13.1 ps
 =====  ========  ==================  ==================
 
 Sign-off times the flat layout one corner at a time, with its own extraction
 of the routed wires, 5% on-chip variation and the clock uncertainties of the
-constraints (40 ps setup, 10 ps hold). The figures come from the release
-runs of ``runs/release_1_1.rst``. The views are timed in the same way from the
+constraints (40 ps setup, 10 ps hold). The figures come from the sign-off
+runs of ``runs/release_1_4.rst``. The views are timed in the same way from the
 final database, one corner in each session, with the flow's own extraction
 and the functional constraints without ``set_driving_cell``.
 
-The hold margins of 13.6 ps (800 MHz) and +12.5 ps (900 MHz) leave room for flat timing at the next level,
+The hold margins of +14.0 ps (800 MHz) and +13.1 ps (900 MHz) leave room
+for flat timing at the next level,
 which can read hold inside a block a few picoseconds worse than the block
 alone. Time hold flat across the block as well as on the fast model. A hold miss on a
 path inside the block cannot be mended at the top, only by a change of the
@@ -190,13 +191,15 @@ Hold is repaired in both modes at the slow and fast corners together, in a
 stage of its own after the scan chains have been reordered along the clock
 tree, with the kit's delay cells HB1xp67 to HB4xp67. The shift mode times
 ``clk`` and ``reg_clk`` as one, so its repair also pads the register port
-crossings, which the functional mode leaves out of hold. The final layout
-carries 1,426 hold cells (92.9 um2), 239 of them at scan inputs, 386 at macro
-inputs and 778 at register data pins (``make check-hold-cells``).
+crossings, which the functional mode leaves out of hold. The final 800 MHz
+layout carries 1,425 hold cells (91.1 um2), 230 of them at scan inputs, 302
+at macro inputs and 878 at register data pins (``make check-hold-cells``).
 
-On the final layout the flow's own timing on extracted wires read +108.8 ps
-of setup and +13.7 ps of hold, against sign-off's +124.6 and +13.6 ps, so
-``build/flow/eco/reports`` is a safe guide between sign-off runs.
+On the final 800 MHz layout the flow's own timing on extracted wires read
++81.2 ps of setup and +14.3 ps of hold, against sign-off's +95.0 and
++14.0 ps. The flow's setup figure reads lower than sign-off's and its hold
+figure 0.3 ps higher, so ``build/flow/eco/reports`` is a guide between
+sign-off runs that needs a few ps of hold margin.
 
 The macro positions along the edges are moved by up to a few nanometres so
 that no M3 or M5 track runs close to a macro pin edge. Where one did, the
@@ -212,12 +215,12 @@ hold misses, or where a net misses its slew limit once ``scan_en`` and
 that only those pins drive look constant to every repair before routing,
 while sign-off checks their slew. The stage repairs slew, then setup and hold
 where they miss, takes the wires off every net whose pins changed, moved or
-took another master, and routes those nets again. On the final layout it
+took another master, and routes those nets again. On release 1.1's layout it
 resized the ``test_mode`` inverter that selects both reset bypasses, whose
 100 um net had read 380 ps at sign-off against 320 ps, and routed two nets
-again. The 900 MHz grade frees both test pins for the slew repair on global
-routes as well, so such nets are repaired before routing, and its eco stage
-found no slew miss. To time it with
+again. On the final layouts of all three grades it found nothing to repair.
+The 900 MHz grade frees both test pins for the slew repair on global routes
+as well, so such nets are repaired before routing. To time it with
 a sign-off run's own parasitics rather than the flow's extraction, you name
 that run's folder::
 
@@ -248,41 +251,41 @@ registers is:
 =========  =======  =========  =======
 clock      slow     typical    fast
 =========  =======  =========  =======
-clk        319 ps   231 ps     183 ps
-reg_clk    166 ps   116 ps     89 ps
+clk        322 ps   233 ps     183 ps
+reg_clk    133 ps   95 ps      73 ps
 =========  =======  =========  =======
 
-Skew between registers on a path is 35.7 ps, the largest clock pin slew at
-typical is 38.4 ps, and the registers at the ports lie within 19.8 ps of
+Skew between registers on a path is 31.8 ps, the largest clock pin slew at
+typical is 37.0 ps, and the registers at the ports lie within 19.0 ps of
 their clock's mean arrival. The own clock-tree check gives these arrivals,
-with the decoder SRAMs leading their trunk by 129.2 to 143.1 ps at the slow
-corner and 67.0 to 78.5 ps at the fast one:
+with the decoder SRAMs leading their trunk by 133.7 to 143.0 ps at the slow
+corner and 68.9 to 77.2 ps at the fast one:
 
 ========  ======  =================  =================
 trunk     corner  flip-flops         macro clock pins
 ========  ======  =================  =================
-combiner  slow    350.1 to 363.1 ps  266.2 to 295.3 ps
-combiner  fast    194.2 to 205.9 ps  151.4 to 176.8 ps
-decoder   slow    348.9 to 365.2 ps  211.5 to 225.3 ps
-decoder   fast    192.4 to 206.6 ps  120.4 to 132.0 ps
+combiner  slow    359.5 to 369.0 ps  281.1 to 307.9 ps
+combiner  fast    200.2 to 210.8 ps  160.4 to 183.8 ps
+decoder   slow    351.9 to 366.7 ps  214.4 to 223.7 ps
+decoder   fast    194.3 to 204.8 ps  122.1 to 130.4 ps
 ========  ======  =================  =================
 
-The worst slacks at sign-off, over both modes, are +69.9 ps of setup at the
-slow corner on A0 (+69.9 ps on A1) and +13.7 ps of hold at the fast corner
-on both. The rewired flag paths of A1 keep 195 ps of setup slack or more. Fed
-over all of its M9 straps at its workload power of 39.34 mW, the derivative
-drops 0.69% on VDD and 0.66% on VSS, so the level above has 1.31% and 1.34%
-of the 2% left. The figures are from the sign-off runs of run 31
-(``runs/compact.rst``), whose layout the release rebuilt byte for byte.
+The worst slacks at sign-off, over both modes, are +110.8 ps of setup at
+the slow corner on A0 (+111.2 ps on A1) and +13.8 ps of hold at the fast corner
+on A0 (+13.8 ps on A1). The rewired flag paths of A1 keep 176.0 ps of setup
+slack or more. Fed over all of its M9 straps at its workload power of
+39.37 mW, the derivative drops 0.68% on VDD and 0.65% on VSS, so the level
+above has 1.32% and 1.35% of the 2% left. The figures are from the sign-off
+runs of ``runs/release_1_4.rst``.
 
 What the next level must allow for
 ----------------------------------
 
 * The static drop limit of 2% per rail is shared between the levels, because
   their drops add. Fed over all of its M9 straps, the 800 MHz block drops
-  0.94% on VDD and 0.82% on VSS at its workload power of 39.35 mW (typical
+  0.94% on VDD and 0.83% on VSS at its workload power of 39.45 mW (typical
   corner, with the specification's estimate for each macro), so the level
-  above has 1.06% and 1.18% left. The 900 MHz block drops 1.04% / 0.92%.
+  above has 1.06% and 1.17% left. The 900 MHz block drops 1.04% / 0.92%.
 * The block's clock latency is the one in the table above for its grade.
   Balance the top's tree to it, and read hold from the fast model of the
   grade that you place.

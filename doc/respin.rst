@@ -523,3 +523,27 @@ its new wire runs 27.8 um to the cluster, and it still leaves 195 ps.
 Hold on every hook is +23.0 ps or more at FF, the set pulses being the
 closest. The figures come from ``flow/timing_classes.tcl`` and a path report
 on the A1 sign-off parasitics of run 31 (``runs/baseline_compact.rst``).
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 lays every A0 out again from the mended register block, and the
+script makes each grade's A1 from it with the read path described under
+Gates above. The figures in the sections before this one are those of the
+layouts they name. On the release 1.4 layouts the script took 1 cell for the
+tie rule and 30 for the flags on each grade, and the XOR against A0 is empty
+on all 20 layers that it compares. On the 900 MHz grade the first route of
+the changed nets left 7 markers against two held nets, which were routed
+again with them (see Method).
+
+With each A1's sign-off parasitics and the core clock of its grade, the
+hooks read as follows (``flow/timing_classes.tcl``):
+
+=========================================  ==============  ==============  ==============
+worst slack through the hooks              800 MHz         900 MHz         compact
+=========================================  ==============  ==============  ==============
+clear strobes and flag next states (SS)    +131.4 ps       +62.7 ps        +304.1 ps
+read terms and read data (SS)              +110.4 ps       +97.0 ps        +176.0 ps
+comparators behind the tie rule (SS)       +91.6 ps        +66.7 ps        +130.4 ps
+every hook, hold at FF                     +27.5 ps        +22.9 ps        +24.6 ps
+=========================================  ==============  ==============  ==============

@@ -44,6 +44,7 @@ run    change                               reached     setup WNS   TNS     hold
 30     compact, middle_pairs arrangement    global      +43.0 ps    0       +15.0 ps    0         n/a     13,895
 31     compact, east_span, first routed     sign-off    +69.9 ps    0       +13.7 ps    0         0       13,770
 32     release 1.3.1, clean clone b05da0d   release     +69.9 ps    0       +13.7 ps    0         0       13,770
+33     release 1.4, register-port mend      sign-off    +95.0 ps    0       +14.0 ps    0         0       13,824
 =====  ===================================  ==========  ==========  ======  ==========  ========  ======  ==========
 
 Runs 1 to 5 are recorded in ``route_macro_pins.rst``, runs 5, 7 and 8 in
@@ -117,3 +118,11 @@ own checks of all three grades, in 3 h 14 min with at most 30.5 GiB of the
 machine in use. Its row gives the compact A0's figures, which equal run
 31's. Its stage table is in ``release_1_3_1.rst`` and its phases in
 ``signoff_schedule.rst``.
+
+Run 33 is release 1.4 (``release_1_4.rst``): the register block keeps an
+access that waits in the core through a register-port reset, so the three
+grades and their A1 were laid out again from commit 21093e6 with release
+1.3's settings, the A1 script of commit f8dc734, and one sign-off run with
+``--record`` on each of the six levels. Its row gives the 800 MHz A0's
+figures; the 900 MHz A0 has +34.9 ps and +13.1 ps, the compact A0 +110.8 ps
+and +13.8 ps.

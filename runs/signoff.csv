@@ -82,16 +82,16 @@ pbch_decoder_compact,wire_length_um,384040
 pbch_decoder_compact_a1,bench_decode_cycles,5730
 pbch_decoder_compact_a1,bench_idle_end_ns,21065
 pbch_decoder_compact_a1,bench_idle_start_ns,1066
-pbch_decoder_compact_a1,cell_area_um2,7509.92
+pbch_decoder_compact_a1,cell_area_um2,7528.22
 pbch_decoder_compact_a1,core_area_um2,20073.5
 pbch_decoder_compact_a1,die_area_um2,20695.5
 pbch_decoder_compact_a1,excepted_endpoints,152
 pbch_decoder_compact_a1,exceptions,14
-pbch_decoder_compact_a1,hold_slack_ns,0.013748
+pbch_decoder_compact_a1,hold_slack_ns,0.013771
 pbch_decoder_compact_a1,max_delays_ns,1.25
 pbch_decoder_compact_a1,period_ns,1.25
-pbch_decoder_compact_a1,power_mw,39.3427
-pbch_decoder_compact_a1,setup_slack_ns,0.069851
-pbch_decoder_compact_a1,synth_cells,39537
-pbch_decoder_compact_a1,timed_endpoints,42673
-pbch_decoder_compact_a1,wire_length_um,385726
+pbch_decoder_compact_a1,power_mw,39.3653
+pbch_decoder_compact_a1,setup_slack_ns,0.111178
+pbch_decoder_compact_a1,synth_cells,39524
+pbch_decoder_compact_a1,timed_endpoints,42677
+pbch_decoder_compact_a1,wire_length_um,385083
