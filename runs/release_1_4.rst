@@ -33,7 +33,7 @@ run                                               register block of 1.3  registe
 ================================================  =====================  =====================
 testbench ``+test=reg_reset +phase=5.55``         BENCH FAIL (1 error)   BENCH PASS
 the other eleven testbench runs                   not run                BENCH PASS
-register block unit test, seeds 1 to 3            FAIL                   PASS
+register block unit test                          FAIL (seed 1)          PASS (seeds 1 to 3)
 ================================================  =====================  =====================
 
 The failing run ended with::
@@ -42,7 +42,8 @@ The failing run ended with::
    register-port reset: context of the START that waited in the core: read
    0018 gave 7f010141, expected 00000000 under mask 00030000
 
-The unit test's new phase failed on the old block with "the CTX_PERIOD
+The unit test's new phase failed on the old block, in seed 1 before the
+monitor fix below, with "the CTX_PERIOD
 write that waited in the core was lost in the register-port reset" and "0
 of 4 accesses that waited in the core survived". Its port monitor also
 flagged "reg_ack rose without a request" 34 times in seed 1 on both blocks,
@@ -116,10 +117,17 @@ Sign-off
 --------
 
 Each level had one whole run of the sign-off command with ``--record``,
-which renews its row of ``signoff.csv``, at 5 threads, two at a time. The
-release bars were not applied to these layouts, because a release run needs
-a recording run of its own before it and the two passes did not fit the
-time left.
+which renews its row of ``signoff.csv``, at 5 threads, two at a time. A
+release run needs a recording run of its own before it, and the second pass
+fitted the time left on 3 levels only. Those runs, with their own
+output folders, compared their figures with the renewed rows and passed::
+
+   SIGNOFF PASS pbch_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pbch_decoder_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pbch_decoder_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Their excerpts (``signoff/release_1_4/*_release.txt``) differ from the
+recording runs' only in ``record`` (pass) and the release bars (yes).
 
 The first A1 runs failed. The 800 MHz A1 gave SIGNOFF FAIL (24 passed;
 failed: gatesim, equiv, rtl, power, ir)::
@@ -215,7 +223,8 @@ three A0 levels, each SIGNOFF PARTIAL with its own checks passed).
 What was not run
 ----------------
 
-* The release bars (``make release``) on the six levels.
+* The release bars on ``pbch_decoder_900_a1``, ``pbch_decoder_compact`` and
+  ``pbch_decoder_compact_a1``.
 * ``make signoff`` as one command from a clean clone. Its phases ran by hand
   in the working tree, and the own checks ran at one thread each beside the
   first sign-off runs.
